@@ -1,0 +1,299 @@
+Artesian-XBAR plane: specification
+==================================
+
+Artesian-XBAR is one plane of the buffered crossbar egress fabric of a 16-port 400G switch. Each ingress pipeline sprays 32-byte cells over eight identical planes. A plane switches 16 inputs to 16 outputs on 64-bit beats and carries one cell per port per four-cycle frame, which is 64 Gb/s per port at core_clk = 1.0 GHz. Cells wait in crosspoint queues, one for each input and output pair. Inputs send only on a crosspoint credit, so no queue overflows and the plane never drops a cell that it has accepted.
+
+Each output grants the oldest head cell among its 16 queues. Ties go to the input with the largest total crosspoint occupancy (the row occupancy NLB of the input), then to the lowest input number. This follows the internal-buffer scheme in *MCBF: A High-Performance Scheduling Algorithm for Buffered Crossbar Switches* (Mhamdi and Hamdi, section II), with the age of the head cell as the first key. Queue depths of a few tens of cells already carry almost any load in a VOQ crossbar (*Performance Analysis of LPF Based VOQ Crossbar Switches*, section III); we keep 16 cells per crosspoint, which covers the credit loop of about 12 cycles with room to spare.
+
+The interface, the registers and the outcome of every collision are in the interface specification (doc/interface.rst). This document gives the structure, the schedule and the sizes.
+
+Levels and names
+----------------
+
+We use three levels and these names everywhere (module, design file, sign-off configuration, limits file).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - ``xbar`` (top)
+     - ``xbar``
+     - 1
+     - 10,000 own
+     - none of its own
+   * - ``slice``
+     - ``xbar_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 24,000 each
+     - 16 ``fakeram7_64x256``, 4 ``fakeregfile_64x64``
+   * - ``ingress``
+     - ``xbar_ingress``
+     - 1 (``u_ingress``)
+     - 19,000
+     - none
+
+That is 125,000 cells and 80 macros. The slice and the ingress partition are hardened blocks. The top holds the bus spine registers, the row-occupancy adders, the time register, the ring repeaters and the repeaters in the channels.
+
+The crosspoint depth is the package parameter ``XPOINT_DEPTH`` (8 to 16, 16 planned). It changes the width of the queue pointers and counters only. The banks are always 64 words deep.
+
+Time and the frame
+------------------
+
+``time_now`` carries the global time T in core_clk cycles and must count up by one every cycle. The frame phase is T mod 4. Every plane and every ingress pipeline sees the same T, so no alignment happens at reset.
+
+The top registers ``time_now`` once and sends the copy to every partition. Each partition registers it again and adds a constant, so that its local time register holds exactly the T that the pins carry in the same cycle. All phases below are phases of that local T, and all schedules count from the pins.
+
+Cell format
+-----------
+
+A cell is 256 bits, sent as four beats, beat 0 first. Beat b is bits [64b+63:64b] of the cell. Beat 0 carries the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of beat 0
+     - field
+     - use
+   * - [3:0]
+     - DEST
+     - output port, 0 to 15
+   * - [4]
+     - ECT
+     - the cell may be marked
+   * - [5]
+     - CE
+     - congestion experienced; set by the plane, never cleared
+   * - [6]
+     - TEL
+     - telemetry cell
+   * - [24:16]
+     - TEL_DEPTH
+     - written on a telemetry cell: output occupancy NCB at the grant
+   * - [47:32]
+     - TEL_SOJOURN
+     - written on a telemetry cell: cycles from arrival to departure of beat 0
+   * - others
+     -
+     - carried unchanged
+
+Frame schedule
+--------------
+
+Input i sends its beats in four consecutive cycles, beat 0 in a cycle with T mod 4 = i mod 4. Bus k (0 to 3) carries, in phase p, the cell of input 4k + p, so the four inputs of a bus share it by time and each bus carries one cell a cycle. The schedule of one cell, counted from beat 0 at the pins in cycle c0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - where the cell is
+   * - c0 to c0+3
+     - p to p+3
+     - beats 0 to 3 on ``ing_data``
+   * - c0+1 to c0+4
+     -
+     - ingress port registers
+   * - c0+4
+     - p
+     - beats 0 to 2 in the gather register, beat 3 in the port register; bus multiplexer k selects input 4k + p
+   * - c0+5
+     - p+1
+     - ingress bus register (``bus_*`` outputs of the ingress partition)
+   * - c0+6
+     - p+2
+     - top spine register
+   * - c0+7
+     - p+3
+     - slice port register
+   * - c0+8
+     - p
+     - slice write register at the bank and timestamp macro pins; the queue state takes the enqueue at the end of this cycle
+
+The enqueue time of a cell is T(c0), the time of its beat 0 at the plane's pins.
+
+Slice bank (j, q), with j = 0 to 7 and q = 0 or 1, holds the queues of inputs 2j and 2j+1 and of the slice's outputs 2q and 2q+1: four queues of 16 entries, at address {input bit 0, output bit 0, slot}. Bus k feeds only banks j = 2k and 2k+1. With the schedule above, banks with even j are written in phases 0 and 1 and banks with odd j in phases 2 and 3. Reads take the other two phases, so a single-port bank needs exactly one access a cycle.
+
+Output o of a slice (o = 0 to 3, output 4s + o of the plane) uses bank row q = o div 2. It reads banks with even j in phase 2 + (o mod 2) and banks with odd j in phase o mod 2. Each bank row so has at most one read a cycle.
+
+Timestamp macro m of a slice holds the enqueue times of inputs 4m to 4m+3, the inputs of bus m, for the slice's four outputs: word {input mod 4, slot}, 16-bit lane o. It takes at most one write a cycle (from bus m, masked to one lane) and at most one read a cycle (output o reads in phase o). Its write port is clocked on the falling edge of core_clk, so a write in cycle c is seen by a read whose address is sampled at the rising edge that ends cycle c. Without this, a grant of input i and input i's own new cell for another output of the slice hit the same word in the same cycle about once in 256 reads (finding R1 of the design review).
+
+The output loop
+---------------
+
+The loop of output o is rotated by its number. Stage A, B and the timestamp read of output o follow the phases in the table, with g the cycle in which the grant is visible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - step
+   * - g-2
+     - o-2
+     - stage A: four groups of four inputs compared, group winners registered
+   * - g-1
+     - o-1
+     - stage B: the four winners compared; the grant registered; the queue dequeued and the egress credit taken at the end of the cycle
+   * - g
+     - o
+     - departure report registered; timestamp read of the new head (address sampled at the end of the cycle); bank read if the bank's parity allows it
+   * - g+1
+     - o+1
+     - new head age loaded from the timestamp macro
+   * - g+2
+     - o+2
+     - bank read if it could not be done in cycle g
+   * - r+1
+     -
+     - bank data through the 8:1 multiplexer into the row read register (r is the read cycle)
+   * - r+2
+     -
+     - row read register copied into the output's cell buffer
+   * - g+5
+     - o+1
+     - header rewritten (ECN mark, telemetry) and the cell loaded into the serializer
+   * - g+6 to g+9
+     - o+2 to o+1
+     - beats 0 to 3 on ``egr_data``
+
+So beat 0 of every cell of plane output j leaves in a cycle with T mod 4 = (j + 2) mod 4, and the four beats are consecutive. An output that is granted every frame sends without a gap.
+
+Only inputs whose queue is non-empty compete, and only while the output holds an egress credit. The key of a head cell is, in order: stale first; then the older enqueue time, compared modulo 2^16 as a signed difference; then the larger NLB of the input; then the lower input number. The stage A registers hold the keys that stage B compares, so a key that changes between the two stages does not change the grant of that frame.
+
+Head ages
+---------
+
+The head age register of a queue holds the enqueue time of its head cell and a stale bit. It is loaded in two ways.
+
+- At an enqueue into a queue that is empty after this cycle's dequeue, from the bus's enqueue time (the bypass). This also covers a queue being drained to one entry while a cell arrives.
+- In phase o+1 after a grant, from the timestamp macro, if the queue held at least two cells before the grant. Otherwise the queue is empty after the grant and the next enqueue uses the bypass.
+
+Ages are 16-bit and every stored stamp wraps during a long egress stall (a 400G pause can last 84 us). We mark cells stale in three ways, so that a stamp is never compared after it has wrapped.
+
+- A head is tested when it is loaded: it is stale if T minus its stamp, modulo 2^16, is 2^14 or more.
+- A background scan tests one queue a cycle (queue number T mod 64) and marks its head stale by the same test.
+- Each queue keeps two checkpoint counts. At the end of every cycle with T mod 2^14 = 2^14 - 1, the older count takes the newer one and the newer one takes the queue's occupancy. Each dequeue decrements both counts (not below 0). A head is stale while the older count is not zero, since such a cell entered the queue more than 2^14 cycles ago whatever its stamp says.
+
+Every cell that is not stale is then less than 2^15 cycles old, so the signed comparison of two stamps is exact. A stale cell counts as older than any other. Two stale heads tie on age. The telemetry sojourn of a stale cell saturates at 0xFFFF.
+
+Egress
+------
+
+Each output keeps an egress credit counter of 6 bits. It resets to zero, counts up on each ``egr_credit`` pulse (saturating at 63) and counts down at each grant. A grant needs a count of at least one.
+
+The serializer rewrites the header as it takes the cell.
+
+- ECN: with ECN_EN set and ECT set in the header, CE is set when NCB > ECN_MIN and (NCB - ECN_MIN) x ECN_SLOPE > L, where NCB is the output occupancy at the grant and L is the slice's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1 at reset, one step a cycle). The marking probability is so linear in NCB above ECN_MIN, with slope ECN_SLOPE / 65536 per cell.
+- Telemetry: with TEL_EN set and TEL set in the header, TEL_DEPTH takes NCB at the grant and TEL_SOJOURN takes the departure time of beat 0 minus the enqueue time, or 0xFFFF for a stale cell.
+
+Occupancy and credits
+---------------------
+
+Each queue keeps its occupancy (0 to XPOINT_DEPTH). The slice sums the 16 queues of each output into NCB (column occupancy) and the four queues of each input into a partial row sum. The top adds the four slices' partial sums into NLB of each input. NLB reaches the arbiters at most four cycles old: the slice's partial sum register, the top's adder register, the slice's input register and the arbiter's stage A register. NCB and NLB also go to the ingress pipelines on ``ing_col_occ`` and ``ing_row_occ``.
+
+Each grant sends a departure report (output, input) from the slice to the ingress partition, which turns it into a one-cycle pulse on ``ing_credit`` bit 16i + j, three cycles after the grant is visible. The ingress pipeline may then send another cell to that crosspoint. The slot freed by a grant has been read from its bank at most two cycles after the grant, and a new cell reaches a bank at least 11 cycles after the credit leaves, so no slot is written before it has been read.
+
+Configuration ring
+------------------
+
+Configuration rides a daisy-chained register ring in the ring_clk domain: ring in on the west, through the ingress partition and the four slices, and out on the east, with a top repeater register before, between and after the partitions. Each partition holds its registers in the ring domain. A request is a header flit and a data flit. The node whose hop count is zero serves it and marks it done, and the others pass it on. The formats and the register map are in the interface specification.
+
+The core logic uses held copies of the registers. A copy moves from the ring domain to the core domain through a four-phase request and acknowledge handshake (``xbar_sync``). The ring side holds the data stable while its request is high, so the core captures a consistent set. The ring side starts a transfer when it is idle and a transfer is pending. A transfer becomes pending on every register write, at the end of a ring reset, and while the core side reports that it has not loaded since its own reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - source
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - west pin
+   * - ``ring_clk``
+     - 8.0 ns, asynchronous to core_clk
+     - 10 ns
+     - west pin
+
+Two modes, ``func`` and ``shift``, apply at every level. Shift holds ``scan_en`` = 1 and runs both clocks at 100 MHz. Scan is full, with chains that never mix the two clocks: chains 0 to 2 of each level are core_clk chains and chain 3 is the ring_clk chain. Clock gates are integrated cells with a test enable tied to ``scan_en``, instantiated through ``xbar_clock_gate``. The timestamp macros' write ports take the inverted core_clk.
+
+Resets ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each partition synchronizes each one in its own domain with ``xbar_reset_sync`` (asserted at once, released after two rising edges). Every other flop that needs a reset uses a synchronous one, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset acts only on clock edges, so each reset must stay low for at least 8 cycles of its clock with the clock running. Every clock gate's enable includes the synchronized reset, otherwise gated queue state would keep its values through a reset (finding R4).
+
+A core reset alone:
+
+- clears every queue, occupancy count, checkpoint, egress credit counter and pipeline valid bit of the core domain;
+- drives ``ing_ready`` and ``egr_ready`` low in the first cycle in which the synchronized reset is seen, so no beat is accepted and no credit pulse, occupancy change or egress beat is sent; a cell half sent on ``egr_data`` is cut off and the downstream drops it;
+- leaves the ring registers, and ring requests in flight, untouched; ring requests are served during the core reset.
+
+After a core reset each partition's core side requests a reload of its configuration. ``egr_ready`` rises two cycles after the synchronized release, with every egress credit counter at zero, and the downstream then returns one credit for each free slot. ``ing_ready`` rises once every partition has loaded its configuration and all queues are empty. At that point every crosspoint holds XPOINT_DEPTH credits at the ingress pipelines.
+
+A ring reset alone returns every ring register to its default and drops any ring request in flight, and ``ring_out_valid`` stays low. The core keeps its copies, ``ing_ready`` and its traffic. After the release the ring side pushes the defaults through the handshake, and the core copies follow about ten ring cycles later.
+
+Memories
+--------
+
+Every macro stands behind a wrapper: ``xbar_sram_sp_64x256`` (single port, ``fakeram7_64x256``, 33.25 x 46.8 um, all pins on one side edge in M4) and ``xbar_sram_2p_64x64`` (one read and one write port, ``fakeregfile_64x64``, 8.36 x 28.0 um). The kit ships no usable simulation model for either, so we model them from their Liberty and LEF pins (rtl/models). Both views are typical-only, so timing through them carries a 10% derate and their figures are estimates. A read and a write of the same word of the two-port macro on one edge is undefined. The design never relies on it and the wrapper asserts that it does not happen.
+
+Floorplan
+---------
+
+ASAP7's M7 runs north-south and M8 is power, so the top routes only north-south over a partition. Every slice needs all four buses, about 1,100 wires, and a channel of 12 um holds far fewer east-west tracks. So the slices are stacked in one column, and the buses rise over them on M7, on the top's two-thirds of the M7 tracks. Data flows south to north: the ingress partition on the south edge, the spine channel with the bus registers, slice 0 to slice 3, and egress pins on the north edge. The row adders sit in the middle channel. Clocks, resets, time, ring in and scan enter on the west and ring out leaves on the east. An east strip of at least 6% of the width plus 3 um holds no top logic, only straps, the ring-out route and fill, so that the narrowed revision cuts it away unchanged.
+
+In a slice, two rows of eight banks face each other across a central logic strip, row 0 on the south. The banks form facing pairs with their pin edges across pin channels of at least 6 um, and the second bank of each pair is also mirrored about x, so that the read-data pin bands of the two banks sit at different heights (finding R9). The first 2:1 level of the read multiplexer sits in the pin channel. Bus k runs over banks 2k and 2k+1 in both rows. The logic strip holds the timestamp macros, one above each bus column, the queue state, the arbiters and the read multiplexers.
+
+Sizes and margins
+-----------------
+
+Utilization is standard-cell area (logic, buffers, clock tree, taps; no fill or decap) over the core area less macro footprints, on the routed design. We size cores from a post-route estimate, since routing adds 8 to 24% and the bank inputs need hold buffers (finding R6).
+
+- Slice: 16 banks of 1,556 um2 and 4 timestamp macros of 234 um2 give 25,830 um2 of macros. At 0.19 um2 a cell, 24,000 cells synthesize to about 4,600 um2 and route to about 6,500 um2, so 46% needs about 14,100 um2 of free area and a core of about 40,000 um2. Two bank rows fix the width: four facing pairs of 2 x 33.25 um plus 6 um, about 290 um, so the first cut is 295 x 136 um.
+- Ingress: 19,000 cells route to about 5,100 um2, so 48% needs about 10,700 um2, a strip of about 300 x 36 um.
+- Die: 3 + 36 + 12 + 4 x 136 + 3 x 12 + 3 = 634 um high and about 320 um wide, which is 2.0:1 against the goal of 2.2:1 (finding R8). We fix the outline from the first placed areas, keeping 46% and 48%. If the ratio then falls short of 2.2:1 by more than 5%, it stands as a listed miss with its cause, and we pad no area to reach it. Two columns of two slices would reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
+
+Timing budgets across levels, one cycle of 1.0 ns each unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+     - note
+   * - ingress pin to ingress port register
+     - 0.5
+     - 500 ps outside
+   * - ingress bus register to top spine register
+     - 1
+     - about 40 um
+   * - top spine register to slice port register
+     - 1
+     - up to 560 um of M7, repeaters in each channel
+   * - slice egress register to north pin
+     - 0.6
+     - 400 ps outside, up to 450 um for slice 0
+   * - slice departure and sums to ingress register
+     - 1
+     - up to 560 um of M7
+   * - bank read to row read register
+     - 1
+     - 240 ps clock-to-output after derate, 8:1 multiplexer
+   * - arbiter loop
+     - 4
+     - rotated, see the output loop
+   * - row occupancy to arbiter
+     - 4
+     - slice sum, top add, slice input, stage A
+
+Power is about 0.45 W: 64 banks at 3.5 mW, 16 timestamp macros at 1.5 mW, and the logic, so a slice draws about 2.8 W/mm2. The IR-drop limit of 3% per rail is shared as 2.5% in the top's mesh and 0.5% in each partition, since their drops add (finding R7). The top's M8 and M9 mesh is fed at several points on the straps under each bump pad (50 um pitch), and via columns from M8 down to every partition's M6 supply pins are reserved on M7 out of the top's two-thirds.
+
+Narrowed revision
+-----------------
+
+After base sign-off the east 6% of the width goes to the packet-buffer controller. The top is rebuilt on the narrower outline with the same height, every north, south and west pin in place, and the east pins in the same order and offset. The slices are reused byte for byte as signed off. The ingress partition is rehardened at up to 54% on its narrower strip.
