@@ -200,7 +200,7 @@ Resets
    * - event
      - outcome at the ports
    * - ``core_rst_n`` falls
-     - from the next rising edge of core_clk at the latest: ``ing_ready``, ``egr_ready``, ``egr_valid``, ``ing_credit`` low; beats on ``ing_*`` ignored; a cell being sent on ``egr_data`` is cut off; the ring goes on
+     - from the second rising edge of core_clk at the latest: ``ing_ready``, ``egr_ready``, ``egr_valid``, ``ing_credit`` low; beats on ``ing_*`` ignored; a cell being sent on ``egr_data`` is cut off; the ring goes on
    * - ``core_rst_n`` rises
      - ``egr_ready`` high within 5 cycles with all egress credit counts at zero; ``ing_ready`` high once every partition has loaded its configuration (within 200 core cycles), with every queue empty; a beat 0 in the first cycle with ``ing_ready`` high is taken
    * - ``ring_rst_n`` falls

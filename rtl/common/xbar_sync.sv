@@ -13,6 +13,8 @@ module xbar_sync #(
   output logic             dst_loaded
 );
 
+  logic             dst_ack;
+
   // SOURCE SIDE (RING DOMAIN)
   logic             src_req;
   logic             src_pending;
@@ -63,7 +65,6 @@ module xbar_sync #(
   // DESTINATION SIDE (CORE DOMAIN)
   logic [1:0] dst_req_sync;
   logic       dst_req;
-  logic       dst_ack;
 
   always_ff @(posedge dst_clk) begin
     dst_req_sync <= {dst_req_sync[0], src_req};

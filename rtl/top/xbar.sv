@@ -35,4 +35,272 @@ module xbar
   output logic [SCAN_CHAINS-1:0]       scan_out
 );
 
+  // Registers of the top have no reset. Each partition clears its own valid and ready bits during a
+  // reset, and a reset lasts long enough to flush these single stages.
+
+  // TIME
+  logic [TIME_BITS-1:0] time_copy;
+
+  always_ff @(posedge core_clk) begin
+    time_copy <= time_now;
+  end
+
+  // RING REPEATERS
+  // Node 0 is the ingress partition and node s + 1 is slice s.
+  logic                 node_in_valid  [SLICES+1];
+  logic [RING_BITS-1:0] node_in_data   [SLICES+1];
+  logic                 node_out_valid [SLICES+1];
+  logic [RING_BITS-1:0] node_out_data  [SLICES+1];
+
+  xbar_ring_repeater u_ring_repeater0 (
+    .clk            (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (node_in_valid[0]),
+    .ring_out_data  (node_in_data[0])
+  );
+
+  xbar_ring_repeater u_ring_repeater1 (
+    .clk            (ring_clk),
+    .ring_in_valid  (node_out_valid[0]),
+    .ring_in_data   (node_out_data[0]),
+    .ring_out_valid (node_in_valid[1]),
+    .ring_out_data  (node_in_data[1])
+  );
+
+  xbar_ring_repeater u_ring_repeater2 (
+    .clk            (ring_clk),
+    .ring_in_valid  (node_out_valid[1]),
+    .ring_in_data   (node_out_data[1]),
+    .ring_out_valid (node_in_valid[2]),
+    .ring_out_data  (node_in_data[2])
+  );
+
+  xbar_ring_repeater u_ring_repeater3 (
+    .clk            (ring_clk),
+    .ring_in_valid  (node_out_valid[2]),
+    .ring_in_data   (node_out_data[2]),
+    .ring_out_valid (node_in_valid[3]),
+    .ring_out_data  (node_in_data[3])
+  );
+
+  xbar_ring_repeater u_ring_repeater4 (
+    .clk            (ring_clk),
+    .ring_in_valid  (node_out_valid[3]),
+    .ring_in_data   (node_out_data[3]),
+    .ring_out_valid (node_in_valid[4]),
+    .ring_out_data  (node_in_data[4])
+  );
+
+  xbar_ring_repeater u_ring_repeater5 (
+    .clk            (ring_clk),
+    .ring_in_valid  (node_out_valid[SLICES]),
+    .ring_in_data   (node_out_data[SLICES]),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // SCAN CHAINS
+  // scan_link[0] leaves the ingress partition and scan_link[s + 1] leaves slice s.
+  logic [SCAN_CHAINS-1:0] scan_link [SLICES+1];
+
+  assign scan_out = scan_link[SLICES];
+
+  // INGRESS PARTITION
+  logic [BUSES-1:0]            bus_valid;
+  logic [4*BUSES-1:0]          bus_dest;
+  logic [CELL_BITS*BUSES-1:0]  bus_data;
+  logic [TIME_BITS*BUSES-1:0]  bus_time;
+  logic [PORTS-1:0]            dep_valid;
+  logic [4*PORTS-1:0]          dep_input;
+  logic [SLICES-1:0]           dep_ready;
+  logic [OCC_BITS*PORTS-1:0]   row_total_occ;
+  logic [OCC_BITS*PORTS-1:0]   col_occ_count;
+
+  xbar_ingress u_ingress (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .time_now       (time_copy),
+    .ing_valid      (ing_valid),
+    .ing_data       (ing_data),
+    .ing_credit     (ing_credit),
+    .ing_row_occ    (ing_row_occ),
+    .ing_col_occ    (ing_col_occ),
+    .ing_ready      (ing_ready),
+    .bus_valid      (bus_valid),
+    .bus_dest       (bus_dest),
+    .bus_data       (bus_data),
+    .bus_time       (bus_time),
+    .dep_valid      (dep_valid),
+    .dep_input      (dep_input),
+    .dep_ready      (dep_ready),
+    .row_total_occ  (row_total_occ),
+    .col_occ_count  (col_occ_count),
+    .ring_in_valid  (node_in_valid[0]),
+    .ring_in_data   (node_in_data[0]),
+    .ring_out_valid (node_out_valid[0]),
+    .ring_out_data  (node_out_data[0]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_link[0])
+  );
+
+  // BUS SPINE
+  logic [SLICES*BUSES-1:0]     slice_bus_valid;
+  logic [2*BUSES-1:0]          slice_bus_dest;
+  logic [CELL_BITS*BUSES-1:0]  slice_bus_data;
+  logic [TIME_BITS*BUSES-1:0]  slice_bus_time;
+
+  xbar_spine u_spine (
+    .clk             (core_clk),
+    .bus_valid       (bus_valid),
+    .bus_dest        (bus_dest),
+    .bus_data        (bus_data),
+    .bus_time        (bus_time),
+    .slice_bus_valid (slice_bus_valid),
+    .slice_bus_dest  (slice_bus_dest),
+    .slice_bus_data  (slice_bus_data),
+    .slice_bus_time  (slice_bus_time)
+  );
+
+  // ROW ADDERS
+  logic [ROW_PART_BITS*PORTS-1:0] row_part_occ [SLICES];
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_row_adder
+    xbar_row_adder u_row_adder (
+      .clk           (core_clk),
+      .row_part_occ  ({row_part_occ[3][ROW_PART_BITS*i +: ROW_PART_BITS],
+                       row_part_occ[2][ROW_PART_BITS*i +: ROW_PART_BITS],
+                       row_part_occ[1][ROW_PART_BITS*i +: ROW_PART_BITS],
+                       row_part_occ[0][ROW_PART_BITS*i +: ROW_PART_BITS]}),
+      .row_total_occ (row_total_occ[OCC_BITS*i +: OCC_BITS])
+    );
+  end
+
+  // SLICES
+  logic [SLICES-1:0] slice_egr_ready;
+
+  xbar_slice u_slice0 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .time_now       (time_copy),
+    .bus_valid      (slice_bus_valid[BUSES*0 +: BUSES]),
+    .bus_dest       (slice_bus_dest),
+    .bus_data       (slice_bus_data),
+    .bus_time       (slice_bus_time),
+    .dep_valid      (dep_valid[SLICE_OUTPUTS*0 +: SLICE_OUTPUTS]),
+    .dep_input      (dep_input[4*SLICE_OUTPUTS*0 +: 4*SLICE_OUTPUTS]),
+    .dep_ready      (dep_ready[0]),
+    .row_part_occ   (row_part_occ[0]),
+    .row_total_occ  (row_total_occ),
+    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*0 +: OCC_BITS*SLICE_OUTPUTS]),
+    .egr_valid      (egr_valid[SLICE_OUTPUTS*0 +: SLICE_OUTPUTS]),
+    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*0 +: BEAT_BITS*SLICE_OUTPUTS]),
+    .egr_credit     (egr_credit[SLICE_OUTPUTS*0 +: SLICE_OUTPUTS]),
+    .egr_ready      (slice_egr_ready[0]),
+    .ring_in_valid  (node_in_valid[1]),
+    .ring_in_data   (node_in_data[1]),
+    .ring_out_valid (node_out_valid[1]),
+    .ring_out_data  (node_out_data[1]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_link[0]),
+    .scan_out       (scan_link[1])
+  );
+
+  xbar_slice u_slice1 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .time_now       (time_copy),
+    .bus_valid      (slice_bus_valid[BUSES*1 +: BUSES]),
+    .bus_dest       (slice_bus_dest),
+    .bus_data       (slice_bus_data),
+    .bus_time       (slice_bus_time),
+    .dep_valid      (dep_valid[SLICE_OUTPUTS*1 +: SLICE_OUTPUTS]),
+    .dep_input      (dep_input[4*SLICE_OUTPUTS*1 +: 4*SLICE_OUTPUTS]),
+    .dep_ready      (dep_ready[1]),
+    .row_part_occ   (row_part_occ[1]),
+    .row_total_occ  (row_total_occ),
+    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*1 +: OCC_BITS*SLICE_OUTPUTS]),
+    .egr_valid      (egr_valid[SLICE_OUTPUTS*1 +: SLICE_OUTPUTS]),
+    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*1 +: BEAT_BITS*SLICE_OUTPUTS]),
+    .egr_credit     (egr_credit[SLICE_OUTPUTS*1 +: SLICE_OUTPUTS]),
+    .egr_ready      (slice_egr_ready[1]),
+    .ring_in_valid  (node_in_valid[2]),
+    .ring_in_data   (node_in_data[2]),
+    .ring_out_valid (node_out_valid[2]),
+    .ring_out_data  (node_out_data[2]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_link[1]),
+    .scan_out       (scan_link[2])
+  );
+
+  xbar_slice u_slice2 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .time_now       (time_copy),
+    .bus_valid      (slice_bus_valid[BUSES*2 +: BUSES]),
+    .bus_dest       (slice_bus_dest),
+    .bus_data       (slice_bus_data),
+    .bus_time       (slice_bus_time),
+    .dep_valid      (dep_valid[SLICE_OUTPUTS*2 +: SLICE_OUTPUTS]),
+    .dep_input      (dep_input[4*SLICE_OUTPUTS*2 +: 4*SLICE_OUTPUTS]),
+    .dep_ready      (dep_ready[2]),
+    .row_part_occ   (row_part_occ[2]),
+    .row_total_occ  (row_total_occ),
+    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*2 +: OCC_BITS*SLICE_OUTPUTS]),
+    .egr_valid      (egr_valid[SLICE_OUTPUTS*2 +: SLICE_OUTPUTS]),
+    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*2 +: BEAT_BITS*SLICE_OUTPUTS]),
+    .egr_credit     (egr_credit[SLICE_OUTPUTS*2 +: SLICE_OUTPUTS]),
+    .egr_ready      (slice_egr_ready[2]),
+    .ring_in_valid  (node_in_valid[3]),
+    .ring_in_data   (node_in_data[3]),
+    .ring_out_valid (node_out_valid[3]),
+    .ring_out_data  (node_out_data[3]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_link[2]),
+    .scan_out       (scan_link[3])
+  );
+
+  xbar_slice u_slice3 (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .time_now       (time_copy),
+    .bus_valid      (slice_bus_valid[BUSES*3 +: BUSES]),
+    .bus_dest       (slice_bus_dest),
+    .bus_data       (slice_bus_data),
+    .bus_time       (slice_bus_time),
+    .dep_valid      (dep_valid[SLICE_OUTPUTS*3 +: SLICE_OUTPUTS]),
+    .dep_input      (dep_input[4*SLICE_OUTPUTS*3 +: 4*SLICE_OUTPUTS]),
+    .dep_ready      (dep_ready[3]),
+    .row_part_occ   (row_part_occ[3]),
+    .row_total_occ  (row_total_occ),
+    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*3 +: OCC_BITS*SLICE_OUTPUTS]),
+    .egr_valid      (egr_valid[SLICE_OUTPUTS*3 +: SLICE_OUTPUTS]),
+    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*3 +: BEAT_BITS*SLICE_OUTPUTS]),
+    .egr_credit     (egr_credit[SLICE_OUTPUTS*3 +: SLICE_OUTPUTS]),
+    .egr_ready      (slice_egr_ready[3]),
+    .ring_in_valid  (node_in_valid[4]),
+    .ring_in_data   (node_in_data[4]),
+    .ring_out_valid (node_out_valid[4]),
+    .ring_out_data  (node_out_data[4]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_link[3]),
+    .scan_out       (scan_link[4])
+  );
+
+  // EGRESS READY
+  always_ff @(posedge core_clk) begin
+    egr_ready <= &slice_egr_ready;
+  end
+
 endmodule
