@@ -17,7 +17,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - high
      - Output 1 grants input 1 and reads timestamp word (1, slot 5) in phase 1 while bus 0 writes input 1's new cell for output 0 to slot 5 of queue (1, 0): same word, same edge, undefined read, about once in 256 reads at full load.
      - Timestamp write port on the falling edge of core_clk; a write is seen by the next rising-edge read; the same-queue bypass stays.
-     - Testbench run ``stamp_collision``; the same-edge assertion in the two-port macro model; the output-loop model, whose rising-edge variant fails.
+     - Testbench run ``stamp_collision``; the same-edge assertion in our model of the two-port macro; the output-loop model, whose rising-edge variant fails.
      - open
    * - R2
      - medium

@@ -288,7 +288,7 @@ The partitions use these prefixes: ``bus_`` (cell buses), ``dep_`` (departure re
    * - ``bus_valid[3:0]``
      - in
      - south
-     - bus k holds a cell for this slice (decoded by the top), in phase p + 3 for input 4k + p
+     - bus k holds a cell for this slice (decoded by the top), in phase p + 2 for input 4k + p
    * - ``bus_dest[7:0]``, ``bus_data[1023:0]``, ``bus_time[63:0]``
      - in
      - south
