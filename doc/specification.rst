@@ -162,6 +162,8 @@ The loop of output o is rotated by its number. Stage A, B and the timestamp read
 
 So beat 0 of every cell of plane output j leaves in a cycle with T mod 4 = (j + 2) mod 4, and the four beats are consecutive. An output that is granted every frame sends without a gap.
 
+Since the loops of the four outputs are rotated by one phase each, one arbiter serves all four in turn: in each cycle its stage A works for output (T + 2) mod 4 and its stage B for output (T + 1) mod 4. This computes the same grants as four arbiters and saves about 5,000 cells a slice.
+
 Only inputs whose queue is non-empty compete, and only while the output holds an egress credit. The key of a head cell is, in order: stale first; then the older enqueue time, compared modulo 2^16 as a signed difference; then the larger NLB of the input; then the lower input number. The stage A registers hold the keys that stage B compares, so a key that changes between the two stages does not change the grant of that frame.
 
 Head ages
@@ -178,6 +180,8 @@ Ages are 16-bit and every stored stamp wraps during a long egress stall (a 400G 
 - A background scan tests one queue a cycle (queue number T mod 64) and marks its head stale by the same test.
 - Each queue keeps two checkpoint counts. At the end of every cycle with T mod 2^14 = 2^14 - 1, the older count takes the newer one and the newer one takes the queue's occupancy. Each dequeue decrements both counts (not below 0). A head is stale while the older count is not zero, since such a cell entered the queue more than 2^14 cycles ago whatever its stamp says.
 
+The background scan of phase f picks input T[5:2] of output (f + 2) mod 4 and tests it in the next cycle. A bypass load into that queue in the pick cycle cancels the test, and no other load can meet it. A bypass load clears the stale bit without a test, because the cell is eight cycles old by the schedule.
+
 Every cell that is not stale is then less than 2^15 cycles old, so the signed comparison of two stamps is exact. A stale cell counts as older than any other. Two stale heads tie on age. The telemetry sojourn of a stale cell saturates at 0xFFFF.
 
 Egress
@@ -185,9 +189,11 @@ Egress
 
 Each output keeps an egress credit counter of 6 bits. It resets to zero, counts up on each ``egr_credit`` pulse (saturating at 63) and counts down at each grant. A grant needs a count of at least one.
 
+NCB at the grant is the column sum seen in phase o+1, which is the occupancy of the stage B cycle and still counts the granted cell. The queue state keeps the head slot and the occupancy of each queue, and the tail slot is their sum, which stays right through a dequeue in the same cycle.
+
 The serializer rewrites the header as it takes the cell.
 
-- ECN: with ECN_EN set and ECT set in the header, CE is set when NCB > ECN_MIN and (NCB - ECN_MIN) x ECN_SLOPE > L, where NCB is the output occupancy at the grant and L is the slice's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1 at reset, one step a cycle). The marking probability is so linear in NCB above ECN_MIN, with slope ECN_SLOPE / 65536 per cell.
+- ECN: with ECN_EN set and ECT set in the header, CE is set when NCB > ECN_MIN and (NCB - ECN_MIN) x ECN_SLOPE > L, where NCB is the output occupancy at the grant and L is the slice's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifting right with the feedback taken from bits 0, 2, 3 and 5, seed 0xACE1 at core reset, one step a cycle) in the cycle in which the serializer takes the cell. The marking probability is so linear in NCB above ECN_MIN, with slope ECN_SLOPE / 65536 per cell.
 - Telemetry: with TEL_EN set and TEL set in the header, TEL_DEPTH takes NCB at the grant and TEL_SOJOURN takes the departure time of beat 0 minus the enqueue time, or 0xFFFF for a stale cell.
 
 Occupancy and credits
@@ -230,7 +236,7 @@ Resets ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each p
 A core reset alone:
 
 - clears every queue, occupancy count, checkpoint, egress credit counter and pipeline valid bit of the core domain;
-- drives ``ing_ready`` and ``egr_ready`` low in the first cycle in which the synchronized reset is seen, so no beat is accepted and no credit pulse, occupancy change or egress beat is sent; a cell half sent on ``egr_data`` is cut off and the downstream drops it;
+- drives ``ing_ready`` and ``egr_ready`` low within two cycles of the synchronized reset, so no beat is accepted and no credit pulse, occupancy change or egress beat is sent; a cell half sent on ``egr_data`` is cut off and the downstream drops it;
 - leaves the ring registers, and ring requests in flight, untouched; ring requests are served during the core reset.
 
 After a core reset each partition's core side requests a reload of its configuration. ``egr_ready`` rises two cycles after the synchronized release, with every egress credit counter at zero, and the downstream then returns one credit for each free slot. ``ing_ready`` rises once every partition has loaded its configuration and all queues are empty. At that point every crosspoint holds XPOINT_DEPTH credits at the ingress pipelines.
@@ -240,7 +246,7 @@ A ring reset alone returns every ring register to its default and drops any ring
 Memories
 --------
 
-Every macro stands behind a wrapper: ``xbar_sram_sp_64x256`` (single port, ``fakeram7_64x256``, 33.25 x 46.8 um, all pins on one side edge in M4) and ``xbar_sram_2p_64x64`` (one read and one write port, ``fakeregfile_64x64``, 8.36 x 28.0 um). The kit ships no usable simulation model for either, so we model them from their Liberty and LEF pins (rtl/models). Both views are typical-only, so timing through them carries a 10% derate and their figures are estimates. A read and a write of the same word of the two-port macro on one edge is undefined. The design never relies on it and the wrapper asserts that it does not happen.
+Every macro stands behind a wrapper: ``xbar_sram_sp_64x256`` (single port, ``fakeram7_64x256``, 33.25 x 46.8 um, all pins on one side edge in M4) and ``xbar_sram_2p_64x64`` (one read and one write port, ``fakeregfile_64x64``, 8.36 x 28.0 um). The kit ships no usable simulation model for either, so we model them from their Liberty and LEF pins (rtl/models). Both views are typical-only, so timing through them carries a 10% derate and their figures are estimates. A read and a write of the same word of the two-port macro on one edge is undefined. The design never relies on it, and our model of the macro stops the simulation with an error if it happens.
 
 Floorplan
 ---------
@@ -297,3 +303,71 @@ Narrowed revision
 -----------------
 
 After base sign-off the east 6% of the width goes to the packet-buffer controller. The top is rebuilt on the narrower outline with the same height, every north, south and west pin in place, and the east pins in the same order and offset. The slices are reused byte for byte as signed off. The ingress partition is rehardened at up to 54% on its narrower strip.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's limits. Each partition's budget is the part of a cycle spent outside it. An input delay is the time before data reaches the pin, and an output delay is the time the data still needs after the pin. We derive them from the cycle budgets above and the floorplan's distances, with two planning figures for the slow corner: a register's clock-to-output of about 100 ps, and about 0.5 ps per um of repeated wire on M5 to M7. The setup uncertainty leaves 970 ps of each core cycle.
+
+For a path that runs from one partition's register to another's through the top, the sender's output budget plus the receiver's input budget, less 970 ps, is the share left to the top's wire. A slice's departure reports (650 ps out) and the ingress inputs that take them (600 ps in) leave 280 ps, which is 560 um of repeated M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - in (ps)
+     - out (ps)
+     - reason
+   * - ``slice``
+     - ``bus_*``
+     - 600
+     -
+     - the top's spine register and up to 560 um of M7 take about 380 ps, and the port register sits about 70 um inside
+   * - ``slice``
+     - ``time_now``, ``row_total_occ``
+     - 600
+     -
+     - top registers up to 600 um away (time) or 300 um away (the adders in the middle channel)
+   * - ``slice``
+     - ``dep_*``, ``row_part_occ``, ``col_occ_count``
+     -
+     - 650
+     - 280 ps of M7 to the ingress partition plus its own 370 ps, or 300 um and the four-input adder in the top
+   * - ``slice``
+     - ``egr_*``
+     - 650
+     - 650
+     - 400 ps outside the plane plus 450 um of M7 between slice 0 and the north pins
+   * - ``ingress``
+     - ``ing_*``
+     - 550
+     - 600
+     - the top's 500 and 550 ps plus 50 ps for its port buffer and the 3 um to the die edge
+   * - ``ingress``
+     - ``bus_*``
+     -
+     - 500
+     - the spine register lies about 40 um north in the spine channel
+   * - ``ingress``
+     - ``dep_*``, ``col_occ_count``, ``row_total_occ``, ``time_now``
+     - 600
+     -
+     - the receiving side of the slice and top paths above
+   * - both
+     - ``ring_in_*``, ``ring_out_*``
+     - 45%
+     - 45%
+     - as the top's ring pins, since a hop between partitions is at most about 330 um against a ring period of 8 ns
+   * - both
+     - ``scan_*`` and the rest
+     - 500
+     - 550
+     - as the top's other pins
+   * - every level
+     - every port, shift mode
+     - 40%
+     - 40%
+     - of the 10 ns shift period, as at the top
+
+Every partition pin is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF, as the top's pins are, because the top places a repeater or register beside each one. The budgets hold against the mean clock arrival at the partition's registers. Whether the levels' budgets match is not checked by sign-off, so flat timing across the hierarchy covers it.

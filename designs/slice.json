@@ -1,0 +1,60 @@
+{
+  "top": "xbar_slice",
+  "files": [
+    "rtl/common/xbar_pkg.sv",
+    "rtl/common/xbar_clock_gate.sv",
+    "rtl/common/xbar_reset_sync.sv",
+    "rtl/common/xbar_sync.sv",
+    "rtl/common/xbar_ring_node.sv",
+    "rtl/common/xbar_sram_sp_64x256.sv",
+    "rtl/common/xbar_sram_2p_64x64.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "xbar_tb",
+    "files": [
+      "rtl/ingress/*.sv",
+      "rtl/top/*.sv",
+      "tb/xbar_ref_model.sv",
+      "tb/xbar_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=r1",
+      "+test=r2",
+      "+test=r5",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/xbar_ref_model.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/setup.tcl",
+    "sdc": ["constraints/slice.sdc"]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "MCBF: A High-Performance Scheduling Algorithm for Buffered Crossbar Switches",
+      "Performance Analysis of LPF Based VOQ Crossbar Switches"
+    ]
+  }
+}
