@@ -78,7 +78,7 @@ Top ports
      - in
      - asynchronous
      - west
-     - active-low resets, each low for at least 8 cycles of its clock
+     - active-low resets, ``core_rst_n`` low for at least 40 core_clk cycles and ``ring_rst_n`` for at least 8 ring_clk cycles, both clocks running
    * - ``ring_in_valid``, ``ring_in_data[15:0]``
      - in
      - ring_clk

@@ -231,7 +231,7 @@ Clocks, resets and modes
 
 Two modes, ``func`` and ``shift``, apply at every level. Shift holds ``scan_en`` = 1 and runs both clocks at 100 MHz. Scan is full, with chains that never mix the two clocks: chains 0 to 2 of each level are core_clk chains and chain 3 is the ring_clk chain. Clock gates are integrated cells with a test enable tied to ``scan_en``, instantiated through ``xbar_clock_gate``. The timestamp macros' write ports take the inverted core_clk.
 
-Resets ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each partition synchronizes each one in its own domain with ``xbar_reset_sync`` (asserted at once, released after two rising edges). Every other flop that needs a reset uses a synchronous one, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset acts only on clock edges, so each reset must stay low for at least 8 cycles of its clock with the clock running. Every clock gate's enable includes the synchronized reset, otherwise gated queue state would keep its values through a reset (finding R4).
+Resets ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each partition synchronizes each one in its own domain with ``xbar_reset_sync`` (asserted at once, released after two rising edges). Every other flop that needs a reset uses a synchronous one, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset acts only on clock edges, so each reset must stay low for a stated time with both clocks running: ``core_rst_n`` for at least 40 core_clk cycles and ``ring_rst_n`` for at least 8 ring_clk cycles. The handshake needs these lengths as well. The ring side must see the core's acknowledge and loaded flag fall before the core leaves reset, and the core must see the ring's request fall before the ring leaves reset. Shorter resets let the core capture a set that is no longer held, as the credit-protocol model shows. Every clock gate's enable includes the synchronized reset, otherwise gated queue state would keep its values through a reset (finding R4).
 
 A core reset alone:
 
@@ -242,6 +242,19 @@ A core reset alone:
 After a core reset each partition's core side requests a reload of its configuration. ``egr_ready`` rises two cycles after the synchronized release, with every egress credit counter at zero, and the downstream then returns one credit for each free slot. ``ing_ready`` rises once every partition has loaded its configuration and all queues are empty. At that point every crosspoint holds XPOINT_DEPTH credits at the ingress pipelines.
 
 A ring reset alone returns every ring register to its default and drops any ring request in flight, and ``ring_out_valid`` stays low. The core keeps its copies, ``ing_ready`` and its traffic. After the release the ring side pushes the defaults through the handshake, and the core copies follow about ten ring cycles later.
+
+Model checking
+--------------
+
+Two Murphi models, run by ``make model`` (models/README.rst), check the crosspoint credit protocol with both resets and the configuration handshake, and one output loop cycle by cycle with its queue state and timestamp macro. Both pass at the smallest sizes at which requests collide. Writing and running them settled these points, which the rest of this document follows.
+
+- The minimum reset lengths above, since a short reset of either domain lets the core capture a set that is no longer held.
+- The ring side's hold register keeps its value through a ring reset, because the core may still capture through a request that it sampled before the reset.
+- The reload request is a level. The ring side starts a transfer whenever it is idle and sees the core's loaded flag low, otherwise a core reset after a completed transfer deadlocks with ``ing_ready`` low.
+- A write during a transfer causes a second transfer, so after writes B and then A the core copy can hold B for a moment before A. The copy is right whenever the handshake is idle.
+- Cells and egress credits that arrive during a core reset are dropped.
+
+Each broken variant that the models reject (``make model-faults``) is also a testbench case: a minimum-length reset of either domain next to a transfer, a core reset after a completed transfer with no later write, ``ing_ready`` before the first capture, egress counters reset to full, a queue that keeps a cell through reset, the timestamp macro written on the rising edge (for another queue of the same input, and for the same queue), no bypass into an empty queue, and a bank read one cycle after the grant.
 
 Memories
 --------
