@@ -1,0 +1,107 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit SS
+read_partitions
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc $sdc_file
+
+# DIE AND ROWS
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $row_height [expr {$die_width - $core_inset}] [expr {$die_height - $row_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# The ingress partition lies along the south edge, the four slices stacked above it with
+# one channel below each.
+set block [ord::get_db_block]
+place_macro_at [$block findInst u_ingress] $plane_margin_x $ingress_y R0
+for {set s 0} {$s < 4} {incr s} {
+  place_macro_at [$block findInst u_slice$s] $plane_margin_x [slice_origin_y $s] R0
+}
+
+# ROWS AND TAPS
+# The east strip takes no top cells, so the rows stop at its west edge.
+set dbu [$block getDbUnitsPerMicron]
+set strip_x [expr {round($east_strip_low * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] <= $strip_x} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set orientation [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($strip_x - $x) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites $spacing
+  }
+}
+cut_rows
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# PINS
+# Input i's pins lie right under the ingress partition's group for input i, output o's
+# evenly over sixteen groups west to east. Neither goes into the east strip.
+set group_width [expr {$slice_width / 16.0}]
+for {set i 0} {$i < 16} {incr i} {
+  set low [expr {$plane_margin_x + $i * $group_width}]
+  set pins [list "ing_valid\[$i\]"]
+  lappend pins {*}[bus_bits ing_data [expr {64 * $i + 63}] [expr {64 * $i}]]
+  lappend pins {*}[bus_bits ing_credit [expr {16 * $i + 15}] [expr {16 * $i}]]
+  lappend pins {*}[bus_bits ing_row_occ [expr {9 * $i + 8}] [expr {9 * $i}]]
+  lappend pins {*}[bus_bits ing_col_occ [expr {9 * $i + 8}] [expr {9 * $i}]]
+  if {$i == 15} {
+    lappend pins ing_ready
+  }
+  place_edge_pins south $pin_layer_vertical $low [expr {$low + $group_width}] $pins
+
+  set pins [list "egr_valid\[$i\]"]
+  lappend pins {*}[bus_bits egr_data [expr {64 * $i + 63}] [expr {64 * $i}]]
+  lappend pins "egr_credit\[$i\]"
+  if {$i == 15} {
+    lappend pins egr_ready
+  }
+  place_edge_pins north $pin_layer_vertical $low [expr {$low + $group_width}] $pins
+}
+
+# West pins sit at the middle channel, so the clocks and time reach every partition from
+# the middle of the stack. Ring out leaves at the height of slice 3's east pins.
+set pins {core_clk core_rst_n ring_clk ring_rst_n}
+lappend pins {*}[bus_bits time_now 15] ring_in_valid {*}[bus_bits ring_in_data 15]
+lappend pins scan_en {*}[bus_bits scan_in 3] {*}[bus_bits scan_out 3]
+set channel_low [expr {[slice_origin_y 1] + $slice_height}]
+place_edge_pins west $pin_layer_horizontal [expr {$channel_low + 1}] [expr {$channel_low + $channel_height - 1}] $pins
+set strip_low [expr {[slice_origin_y 3] + $row_margin + $bank_height}]
+set strip_high [expr {[slice_origin_y 3] + $slice_height - $row_margin - $bank_height}]
+place_edge_pins east $pin_layer_horizontal [expr {$strip_low + 2}] [expr {$strip_high - 2}] \
+  [list ring_out_valid {*}[bus_bits ring_out_data 15]]
+
+# SCAN FLOPS
+puts "scan flops: [swap_scan_flops scan_en]"
+
+# POWER
+source [file join [file dirname [info script]] pdn.tcl]
+
+# CHIP TRACKS
+set layer [[ord::get_db_tech] findLayer $chip_track_layer]
+set half_width [expr {[$layer getWidth] / 2}]
+foreach grid [$block getTrackGrids] {
+  if {[$grid getTechLayer] ne $layer} {
+    continue
+  }
+  set index 0
+  foreach x [$grid getGridX] {
+    if {$index % $chip_track_period == 0} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half_width}] 0 \
+        [expr {$x + $half_width}] [expr {round($die_height * $dbu)}]
+    }
+    incr index
+  }
+}
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
