@@ -3,7 +3,7 @@ Artesian-XBAR plane: specification
 
 Artesian-XBAR is one plane of the buffered crossbar egress fabric of a 16-port 400G switch. Each ingress pipeline sprays 32-byte cells over eight identical planes. A plane switches 16 inputs to 16 outputs on 64-bit beats and carries one cell per port per four-cycle frame, which is 64 Gb/s per port at core_clk = 1.0 GHz. Cells wait in crosspoint queues, one for each input and output pair. Inputs send only on a crosspoint credit, so no queue overflows and the plane never drops a cell that it has accepted.
 
-Each output grants the oldest head cell among its 16 queues. Ties go to the input with the largest total crosspoint occupancy (the row occupancy NLB of the input), then to the lowest input number. This follows the internal-buffer scheme in *MCBF: A High-Performance Scheduling Algorithm for Buffered Crossbar Switches* (Mhamdi and Hamdi, section II), with the age of the head cell as the first key. Queue depths of a few tens of cells already carry almost any load in a VOQ crossbar (*Performance Analysis of LPF Based VOQ Crossbar Switches*, section III); we keep 16 cells per crosspoint, which covers the credit loop of about 12 cycles with room to spare.
+Each output grants the oldest head cell among its 16 queues. Ties go to the input with the largest total crosspoint occupancy (the row occupancy NLB of the input), then to the lowest input number. NLB and the column occupancy NCB follow the notation of *MCBF: A High-Performance Scheduling Algorithm for Buffered Crossbar Switches* (Mhamdi and Hamdi, section II.B), and both go back to the ingress pipelines for their own input scheduling. That study's stability results use internal buffers of one and eight cells (section III). We keep eight cells per crosspoint, chosen after trial synthesis (below), which covers the credit loop of about 12 cycles, three frames, with room to spare.
 
 The interface, the registers and the outcome of every collision are in the interface specification (doc/interface.rst). This document gives the structure, the schedule and the sizes.
 
@@ -38,7 +38,25 @@ We use three levels and these names everywhere (module, design file, sign-off co
 
 That is 125,000 cells and 80 macros. The slice and the ingress partition are hardened blocks. The top holds the bus spine registers, the row-occupancy adders, the time register, the ring repeaters and the repeaters in the channels.
 
-The crosspoint depth is the package parameter ``XPOINT_DEPTH`` (8 to 16, 16 planned). It changes the width of the queue pointers and counters only. The banks are always 64 words deep.
+The crosspoint depth is the package parameter ``XPOINT_DEPTH``, which may be 8 to 16. It changes the width of the queue pointers and counters only, since the banks are always 64 words deep and a shallower queue leaves words unused. Trial synthesis of the slice gave these cell counts, with 12,443 cells in the ingress partition and 3,405 of the top's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - XPOINT_DEPTH
+     - slice cells
+     - plane cells
+   * - 16
+     - 31,802
+     - 143,056
+   * - 12
+     - 30,595
+     - 138,228
+   * - 8
+     - 30,043
+     - 136,020
+
+Every depth lands above the planned 125,000, and 8 comes nearest, so ``XPOINT_DEPTH`` is 8. The banks and the timestamp macros then use 32 of their 64 words. Throughput is unchanged, as the workload run shows.
 
 Time and the frame
 ------------------
@@ -115,7 +133,7 @@ Input i sends its beats in four consecutive cycles, beat 0 in a cycle with T mod
 
 The enqueue time of a cell is T(c0), the time of its beat 0 at the plane's pins.
 
-Slice bank (j, q), with j = 0 to 7 and q = 0 or 1, holds the queues of inputs 2j and 2j+1 and of the slice's outputs 2q and 2q+1: four queues of 16 entries, at address {input bit 0, output bit 0, slot}. Bus k feeds only banks j = 2k and 2k+1. With the schedule above, banks with even j are written in phases 0 and 1 and banks with odd j in phases 2 and 3. Reads take the other two phases, so a single-port bank needs exactly one access a cycle.
+Slice bank (j, q), with j = 0 to 7 and q = 0 or 1, holds the queues of inputs 2j and 2j+1 and of the slice's outputs 2q and 2q+1: four queues of XPOINT_DEPTH entries, at address {input bit 0, output bit 0, slot}. Bus k feeds only banks j = 2k and 2k+1. With the schedule above, banks with even j are written in phases 0 and 1 and banks with odd j in phases 2 and 3. Reads take the other two phases, so a single-port bank needs exactly one access a cycle.
 
 Output o of a slice (o = 0 to 3, output 4s + o of the plane) uses bank row q = o div 2. It reads banks with even j in phase 2 + (o mod 2) and banks with odd j in phase o mod 2. Each bank row so has at most one read a cycle.
 

@@ -11,7 +11,7 @@ package xbar_pkg;
   parameter int TIME_BITS = 16;
 
   // Crosspoint depth, 8 to 16 cells
-  parameter int XPOINT_DEPTH = 16;
+  parameter int XPOINT_DEPTH = 8;
   parameter int SLOT_BITS = $clog2(XPOINT_DEPTH);
   parameter int COUNT_BITS = $clog2(XPOINT_DEPTH + 1);
 
