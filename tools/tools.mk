@@ -26,3 +26,4 @@ SIM_RUN = $(SIM) sim
 
 # EQUIVALENCE
 EQUIV_RUN = $(EQUIV) --config
+EQUIV_CHECK = tools/equiv.sh
