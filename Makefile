@@ -9,6 +9,7 @@ BUILD := build
 RTL_DIR ?= rtl
 CONSTRAINTS_DIR ?= constraints
 LEVELS := slice ingress xbar
+MODES := func shift
 
 # The top keeps its partitions' RTL in its list, for simulation, and synthesizes them as black boxes.
 RTL_PACKAGES = $(wildcard $(RTL_DIR)/common/*_pkg.sv)
@@ -72,6 +73,11 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/$*/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
+	for mode in $(MODES); do \
+	  LEVEL=$* TIMING_MODE=$$mode BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) \
+	    $(PNR_RUN) flow/common/mode_timing.tcl > $(@D)/place.$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/place.$$mode.log; exit 1; }; \
+	done
 	cat $(@D)/place.figures
 
 $(BUILD)/slice/xbar_slice.lef $(BUILD)/slice/xbar_slice_SS.lib: $(BUILD)/slice/place.odb ;
@@ -91,3 +97,66 @@ check-floorplan-bad: $(BUILD)/slice/place.odb
 	grep -H "^# expect:" $(FAULT_CASE) | sed 's/.*# expect: //' | while read -r expected; do \
 	  grep -F -- "$$expected" $(BUILD)/flow-scratch/faults/check.log || { echo "not reported: $$expected"; exit 1; }; \
 	done
+
+# TOP POWER
+# Static drop of the top's mesh with the partitions at their planned power.
+.PHONY: ir-xbar pictures
+ir-xbar: $(BUILD)/xbar/place.odb
+	BUILD_DIR=$(BUILD)/xbar SDC_FILE=$(call sdc_of,xbar) $(PNR_RUN) flow/xbar/ir.tcl > $(BUILD)/xbar/ir.log 2>&1 \
+	  || { tail -20 $(BUILD)/xbar/ir.log; exit 1; }
+	cat $(BUILD)/xbar/ir.rpt
+
+# PICTURES
+# Standard cells vanish below a pixel, so the picture is drawn four times as wide and scaled down.
+PICTURE_WIDTH := 800
+pictures: $(foreach level,$(LEVELS),$(BUILD)/pictures/$(level).png)
+
+$(BUILD)/pictures/%.png: $(BUILD)/%/place.odb flow/common/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_LEFS="$(filter %.lef,$(ABSTRACTS_$*))" \
+	  PICTURE_WIDTH=$$(( 4 * $(PICTURE_WIDTH) )) PICTURE_FILE=$(@D)/$*.large.png \
+	  openroad -exit -no_splash flow/common/picture.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	convert $(@D)/$*.large.png -resize $(PICTURE_WIDTH)x -colors 64 $@
+	rm $(@D)/$*.large.png
+	@ls -l $@
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci-flow ci-flow-faults ci-equiv ci-early
+check_placed = CHECK_LEVEL=slice CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) $(PNR_RUN) scripts/check_placed.tcl
+
+ci-flow: $(BUILD)/slice/place.odb
+	for mode in $(MODES); do $(call check_placed,$<,$(call sdc_of,slice),$$mode) || exit 1; done
+	$(MAKE) --no-print-directory check-floorplan-slice
+
+# A bad input passes only if the check fails on it with every message that its case expects.
+FAULT_DIR := $(BUILD)/flow-scratch/ci-faults
+SDC_CASES := tests/cases/slice_unconstrained.sdc tests/cases/slice_unmatched.sdc
+DESIGN_CASES := tests/cases/slice_macro_faults.tcl tests/cases/slice_supply_faults.tcl
+expect_failure = ! $(2) > $(FAULT_DIR)/$$(basename $(1)).log 2>&1 || { echo "no failure on $(1)"; exit 1; }; \
+	grep "\# expect:" $(1) | sed 's/.*\# expect: //' | while read -r expected; do \
+	  grep -F -- "$$expected" $(FAULT_DIR)/$$(basename $(1)).log || { echo "$(1): not reported: $$expected"; exit 1; }; \
+	done
+
+ci-flow-faults: $(BUILD)/slice/place.odb
+	mkdir -p $(FAULT_DIR)
+	for case in $(SDC_CASES); do \
+	  $(call expect_failure,$$case,$(call check_placed,$<,$$case,func)) || exit 1; \
+	done
+	for case in $(DESIGN_CASES); do \
+	  bad=$(FAULT_DIR)/$$(basename $$case).odb; \
+	  FAULTS_IN=$< FAULTS_OUT=$$bad $(PNR_RUN) $$case > /dev/null || exit 1; \
+	  $(call expect_failure,$$case,$(call check_placed,$$bad,$(call sdc_of,slice),func)) || exit 1; \
+	done
+
+ci-equiv: $(BUILD)/slice/place.odb
+	EQUIV_TOP=$(TOP_slice) EQUIV_RTL="$(RTL_slice)" EQUIV_NETLIST=$(BUILD)/slice/place.v \
+	  EQUIV_STAGES=$(BUILD)/slice/stages EQUIV_DIR=$(BUILD)/slice/equiv $(EQUIV_CHECK)
+
+# Each level's constraints against its limits on its placed layout, every mode and corner.
+EARLY_DIR := $(BUILD)/signoff-early
+ci-early: $(addprefix ci-early-,$(LEVELS))
+ci-early-%: $(BUILD)/%/place.odb FORCE
+	mkdir -p $(EARLY_DIR)
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
+	  || { tail -30 $(EARLY_DIR)/$*.log; exit 1; }
+	tail -5 $(EARLY_DIR)/$*.log

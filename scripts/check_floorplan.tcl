@@ -370,10 +370,16 @@ if {$level eq "xbar"} {
     lappend groups [concat [list "ing_valid\[$i\]"] [bus_bits ing_data [expr {64 * $i + 63}] [expr {64 * $i}]]]
   }
   check_groups_in_order inputs $groups
+  # Output o lies above bus column o mod 4 of its slice, the slices in order west to east.
   set groups {}
-  for {set o 0} {$o < 16} {incr o} {
-    check_pin_group "output $o" north [bus_bits egr_data [expr {64 * $o + 63}] [expr {64 * $o}]] 0 $east_strip_low
-    lappend groups [concat [list "egr_valid\[$o\]" "egr_credit\[$o\]"] [bus_bits egr_data [expr {64 * $o + 63}] [expr {64 * $o}]]]
+  for {set k 0} {$k < 4} {incr k} {
+    lassign [column_span $k] low high
+    for {set s 0} {$s < 4} {incr s} {
+      set o [expr {4 * $s + $k}]
+      check_pin_group "output $o" north [bus_bits egr_data [expr {64 * $o + 63}] [expr {64 * $o}]] \
+        [expr {$plane_margin_x + $low}] [expr {$plane_margin_x + $high}]
+      lappend groups [concat [list "egr_valid\[$o\]" "egr_credit\[$o\]"] [bus_bits egr_data [expr {64 * $o + 63}] [expr {64 * $o}]]]
+    }
   }
   check_groups_in_order outputs $groups
   check_pin_group ready north {egr_ready} 0 $east_strip_low

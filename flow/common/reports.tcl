@@ -7,6 +7,7 @@ proc utilization_figures {} {
   set macro_area 0.0
   set cell_area 0.0
   set cell_count 0
+  set slvt_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -15,23 +16,25 @@ proc utilization_figures {} {
     } elseif {![$master isFiller]} {
       set cell_area [expr {$cell_area + $area}]
       incr cell_count
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+      }
     }
   }
   set free_area [expr {$core_area - $macro_area}]
   return [dict create core_area_um2 $core_area macro_area_um2 $macro_area \
     cell_area_um2 $cell_area cells $cell_count \
-    utilization_pct [expr {100.0 * $cell_area / $free_area}]]
+    utilization_pct [expr {100.0 * $cell_area / $free_area}] \
+    slvt_cells_pct [expr {100.0 * $slvt_count / max($cell_count, 1)}]]
 }
 
 # Figures and paths of a stage, as NAME.figures (one figure a line) and NAME.timing.rpt.
 proc write_stage_reports {path_prefix} {
   set figures [utilization_figures]
-  dict set figures setup_wns_ps [sta::worst_slack -max]
-  dict set figures setup_tns_ps [sta::total_negative_slack -max]
   set out [open $path_prefix.figures w]
   dict for {name value} $figures {
-    puts $out [format "%-18s %s" $name $value]
-    puts [format "%-18s %s" $name $value]
+    puts $out [format "%-22s %s" $name $value]
+    puts [format "%-22s %s" $name $value]
   }
   close $out
   report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $path_prefix.timing.rpt

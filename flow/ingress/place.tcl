@@ -15,6 +15,9 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# SETUP
+repair_timing -setup
+
 # LEGALIZATION
 # Cells go onto the rows, so the checks see them out of every keep-out and blockage.
 detailed_placement

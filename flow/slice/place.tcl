@@ -28,6 +28,9 @@ foreach blockage $channel_blockages {
 estimate_parasitics -placement
 repair_design
 
+# SETUP
+repair_timing -setup
+
 # LEGALIZATION
 # Cells go onto the rows, so the checks see them out of every keep-out and blockage.
 detailed_placement
@@ -37,6 +40,7 @@ write_stage_reports $build_dir/place
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
+write_verilog -remove_cells [list $tap_cell] $build_dir/place.v
 
 # ABSTRACT FOR THE TOP
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

@@ -6,8 +6,7 @@ read_db $build_dir/floorplan.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-# Top nets cross the partitions on M7 alone, so they are estimated on M7.
-set_wire_rc -signal -layer M7
+set_wire_rc -signal -layer $signal_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -18,8 +17,17 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# SETUP
+repair_timing -setup
+
 # LEGALIZATION
 # Cells go onto the rows, so the checks see them out of every keep-out and blockage.
+detailed_placement
+
+# Repeaters that repair puts over a partition land in the nearest channel, up to 140 um away,
+# so setup is repaired again on the legal places.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -30,6 +30,8 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set chip_track_layer M7
 set chip_track_period 3
+# Top nets cross the partitions on M7 alone, so they are estimated on M7.
+set signal_wire_layer M7
 
 # PLACEMENT
 set tap_distance 25
