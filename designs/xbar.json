@@ -39,7 +39,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/xbar_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "xbar_slice", "xbar_ingress"],
   "platform": "asap7",
   "flow": {
     "config": "flow/xbar/setup.tcl",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work, from the requirements and the plan alone. Three independent reads each hunted one kind of fault across the whole design (ordinary operation; limits, errors and mode changes; budgets), worked concrete cases by hand and reported only faults they could show. Nine distinct faults came out. The specification carries each fix, and each needs the test or run named in the last column. The state column says what has run so far.
+The plan was reviewed once before design work, from the requirements and the plan alone. Three independent reads each hunted one kind of fault across the whole design (ordinary operation; limits, errors and mode changes; budgets), worked concrete cases by hand and reported only faults they could show. Nine distinct faults came out. R10 came later, from the first top placement, and changes the numbering of outputs within the slices; it has not had an independent review read. The specification carries each fix, and each needs the test or run named in the last column. The state column says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +67,9 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Pin channels of at least 6 um, one bank of each facing pair mirrored about x, first 2:1 read-mux level in the channel.
      - Slice global-route congestion map and overflow count in runs/ at the first placement.
      - open
+   * - R10
+     - high
+     - Found at the first top placement, after the review: with each slice owning four consecutive outputs and the north pins spread evenly, every egress wire ran up to 220 um east-west before climbing 445 um, and the top missed the 0.6-cycle egress budget by 240 ps after repair.
+     - Slice s serves outputs s, s + 4, s + 8 and s + 12, so the north pins of outputs 0 to 15 run west to east above the bus columns that drive them; the spine decodes the slice from DEST[1:0].
+     - Top placement run (runs/02-first-placement.rst); the testbench checks the beat-0 phase of every output; the floorplan check holds the pin order.
+     - top +40.6 ps at placement

@@ -110,7 +110,7 @@ Beat 0 carries the header of the specification (DEST in bits [3:0], ECT in bit 4
 Cells out
 ---------
 
-Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
+Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
 
 Cells of one crosspoint leave in the order in which they arrived. Among the heads of output j's 16 queues, the plane sends the stale one, else the one with the oldest enqueue time, else the one whose input has the largest NLB, else the one with the lowest input number. A head counts as stale once it is 2^14 cycles old or more. The ages and NLB are those the arbiter saw up to four cycles before the grant, so the order among cells that arrive within a few cycles of each other is free.
 
@@ -183,13 +183,13 @@ All registers are 16 bits in the ring domain. Unused bits read as zero. The core
      - ECN_MIN
      - [8:0]
      - 0x100
-     - output 4s + o: occupancy above which marking starts
+     - output 4o + s: occupancy above which marking starts
    * - slice s (s + 1)
      - 0x20 + o
      - ECN_SLOPE
      - [7:0]
      - 0x00
-     - output 4s + o: marking probability per cell of occupancy, in units of 2^-16
+     - output 4o + s: marking probability per cell of occupancy, in units of 2^-16
 
 Resets
 ------
@@ -276,7 +276,7 @@ The partitions use these prefixes: ``bus_`` (cell buses), ``dep_`` (departure re
      - north
      - NCB from the slices
 
-``xbar_slice`` (outputs 4s to 4s+3 as o = 0 to 3):
+``xbar_slice`` s serves plane outputs s, s + 4, s + 8 and s + 12 as its outputs o = 0 to 3 (plane output 4o + s):
 
 .. list-table::
    :header-rows: 1

@@ -135,7 +135,7 @@ The enqueue time of a cell is T(c0), the time of its beat 0 at the plane's pins.
 
 Slice bank (j, q), with j = 0 to 7 and q = 0 or 1, holds the queues of inputs 2j and 2j+1 and of the slice's outputs 2q and 2q+1: four queues of XPOINT_DEPTH entries, at address {input bit 0, output bit 0, slot}. Bus k feeds only banks j = 2k and 2k+1. With the schedule above, banks with even j are written in phases 0 and 1 and banks with odd j in phases 2 and 3. Reads take the other two phases, so a single-port bank needs exactly one access a cycle.
 
-Output o of a slice (o = 0 to 3, output 4s + o of the plane) uses bank row q = o div 2. It reads banks with even j in phase 2 + (o mod 2) and banks with odd j in phase o mod 2. Each bank row so has at most one read a cycle.
+Slice s serves plane outputs s, s + 4, s + 8 and s + 12 as its outputs o = 0 to 3, so plane output j is output j div 4 of slice j mod 4. The top's spine decodes the slice from DEST[1:0] and passes DEST[3:2] to it. With this numbering the outputs leave the north edge in order, 0 to 15 west to east, each above the bus column of its slice output (see Floorplan). Output o of a slice uses bank row q = o div 2. It reads banks with even j in phase 2 + (o mod 2) and banks with odd j in phase o mod 2. Each bank row so has at most one read a cycle.
 
 Timestamp macro m of a slice holds the enqueue times of inputs 4m to 4m+3, the inputs of bus m, for the slice's four outputs: word {input mod 4, slot}, 16-bit lane o. It takes at most one write a cycle (from bus m, masked to one lane) and at most one read a cycle (output o reads in phase o). Its write port is clocked on the falling edge of core_clk, so a write in cycle c is seen by a read whose address is sampled at the rising edge that ends cycle c. Without this, a grant of input i and input i's own new cell for another output of the slice hit the same word in the same cycle about once in 256 reads (finding R1 of the design review).
 
@@ -178,7 +178,7 @@ The loop of output o is rotated by its number. Stage A, B and the timestamp read
      - o+2 to o+1
      - beats 0 to 3 on ``egr_data``
 
-So beat 0 of every cell of plane output j leaves in a cycle with T mod 4 = (j + 2) mod 4, and the four beats are consecutive. An output that is granted every frame sends without a gap.
+So beat 0 of every cell of plane output j leaves in a cycle with T mod 4 = (j div 4 + 2) mod 4, and the four beats are consecutive. An output that is granted every frame sends without a gap.
 
 Since the loops of the four outputs are rotated by one phase each, one arbiter serves all four in turn: in each cycle its stage A works for output (T + 2) mod 4 and its stage B for output (T + 1) mod 4. This computes the same grants as four arbiters and saves about 5,000 cells a slice.
 
@@ -283,6 +283,8 @@ Floorplan
 ---------
 
 ASAP7's M7 runs north-south and M8 is power, so the top routes only north-south over a partition. Every slice needs all four buses, about 1,100 wires, and a channel of 12 um holds far fewer east-west tracks. So the slices are stacked in one column, and the buses rise over them on M7, on the top's two-thirds of the M7 tracks. Data flows south to north: the ingress partition on the south edge, the spine channel with the bus registers, slice 0 to slice 3, and egress pins on the north edge. The row adders sit in the middle channel. Clocks, resets, time, ring in and scan enter on the west and ring out leaves on the east. An east strip of at least 6% of the width plus 3 um holds no top logic, only straps, the ring-out route and fill, so that the narrowed revision cuts it away unchanged.
+
+Output o of every slice leaves the slice's north edge along bus column o, so the die's north pins of plane outputs 4o to 4o + 3 (slices 0 to 3) share the width of column o, a quarter each. The outputs then run 0 to 15 west to east, and every egress wire rises straight north. A first placement with each slice owning four consecutive outputs, and the pins spread evenly, sent up to 220 um of every egress wire east-west through the channels and missed the 0.6-cycle budget by about 240 ps.
 
 In a slice, two rows of eight banks face each other across a central logic strip, row 0 on the south. The banks form facing pairs with their pin edges across pin channels of at least 6 um, and the second bank of each pair is also mirrored about x, so that the read-data pin bands of the two banks sit at different heights (finding R9). The first 2:1 level of the read multiplexer sits in the pin channel. Bus k runs over banks 2k and 2k+1 in both rows. The logic strip holds the timestamp macros, one above each bus column, the queue state, the arbiters and the read multiplexers.
 

@@ -370,12 +370,12 @@ if {$level eq "xbar"} {
     lappend groups [concat [list "ing_valid\[$i\]"] [bus_bits ing_data [expr {64 * $i + 63}] [expr {64 * $i}]]]
   }
   check_groups_in_order inputs $groups
-  # Output o lies above bus column o mod 4 of its slice, the slices in order west to east.
+  # Output o lies above bus column o / 4 of slice o mod 4, and the outputs run 0 to 15 west to east.
   set groups {}
   for {set k 0} {$k < 4} {incr k} {
     lassign [column_span $k] low high
     for {set s 0} {$s < 4} {incr s} {
-      set o [expr {4 * $s + $k}]
+      set o [expr {4 * $k + $s}]
       check_pin_group "output $o" north [bus_bits egr_data [expr {64 * $o + 63}] [expr {64 * $o}]] \
         [expr {$plane_margin_x + $low}] [expr {$plane_margin_x + $high}]
       lappend groups [concat [list "egr_valid\[$o\]" "egr_credit\[$o\]"] [bus_bits egr_data [expr {64 * $o + 63}] [expr {64 * $o}]]]

@@ -44,11 +44,12 @@ cut_rows
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # PINS
-# Input i's pins lie right under the ingress partition's group for input i. Output o leaves
-# slice o / 4 along the whole of bus column o mod 4, so its group takes a quarter of that
-# column's width, slice 0 west to slice 3 east. Groups spread evenly west to east would send
-# up to 220 um of every egress wire east-west through the channels, and miss the budget by
-# about 240 ps. Neither group goes into the east strip.
+# Input i's pins lie right under the ingress partition's group for input i. Output j leaves
+# slice j mod 4 along the whole of bus column j / 4, so its group takes a quarter of that
+# column's width, and the outputs run 0 to 15 west to east. Groups spread evenly over the
+# width with contiguous outputs per slice sent up to 220 um of every egress wire east-west
+# through the channels, and missed the budget by about 240 ps. Neither group goes into the
+# east strip.
 set group_width [expr {$slice_width / 16.0}]
 for {set i 0} {$i < 16} {incr i} {
   set low [expr {$plane_margin_x + $i * $group_width}]
@@ -62,9 +63,9 @@ for {set i 0} {$i < 16} {incr i} {
   }
   place_edge_pins south $pin_layer_vertical $low [expr {$low + $group_width}] $pins
 
-  lassign [column_span [expr {$i % 4}]] column_low column_high
+  lassign [column_span [expr {$i / 4}]] column_low column_high
   set quarter [expr {($column_high - $column_low) / 4.0}]
-  set low [expr {$plane_margin_x + $column_low + ($i / 4) * $quarter}]
+  set low [expr {$plane_margin_x + $column_low + ($i % 4) * $quarter}]
   set pins [list "egr_valid\[$i\]"]
   lappend pins {*}[bus_bits egr_data [expr {64 * $i + 63}] [expr {64 * $i}]]
   lappend pins "egr_credit\[$i\]"

@@ -180,7 +180,26 @@ module xbar
   end
 
   // SLICES
-  logic [SLICES-1:0] slice_egr_ready;
+  // Slice s serves plane outputs s, s + 4, s + 8 and s + 12 as its outputs 0 to 3, so the
+  // plane's outputs leave the north edge in order over the slices' bus columns.
+  logic [SLICES-1:0]                        slice_egr_ready;
+  logic [SLICE_OUTPUTS-1:0]                 slice_dep_valid     [SLICES];
+  logic [4*SLICE_OUTPUTS-1:0]               slice_dep_input     [SLICES];
+  logic [OCC_BITS*SLICE_OUTPUTS-1:0]        slice_col_occ_count [SLICES];
+  logic [SLICE_OUTPUTS-1:0]                 slice_egr_valid     [SLICES];
+  logic [BEAT_BITS*SLICE_OUTPUTS-1:0]       slice_egr_data      [SLICES];
+  logic [SLICE_OUTPUTS-1:0]                 slice_egr_credit    [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_output_map
+    for (genvar o = 0; o < SLICE_OUTPUTS; o++) begin : g_output
+      assign dep_valid[SLICES*o + s] = slice_dep_valid[s][o];
+      assign dep_input[4*(SLICES*o + s) +: 4] = slice_dep_input[s][4*o +: 4];
+      assign col_occ_count[OCC_BITS*(SLICES*o + s) +: OCC_BITS] = slice_col_occ_count[s][OCC_BITS*o +: OCC_BITS];
+      assign egr_valid[SLICES*o + s] = slice_egr_valid[s][o];
+      assign egr_data[BEAT_BITS*(SLICES*o + s) +: BEAT_BITS] = slice_egr_data[s][BEAT_BITS*o +: BEAT_BITS];
+      assign slice_egr_credit[s][o] = egr_credit[SLICES*o + s];
+    end
+  end
 
   xbar_slice u_slice0 (
     .core_clk       (core_clk),
@@ -192,15 +211,15 @@ module xbar
     .bus_dest       (slice_bus_dest),
     .bus_data       (slice_bus_data),
     .bus_time       (slice_bus_time),
-    .dep_valid      (dep_valid[SLICE_OUTPUTS*0 +: SLICE_OUTPUTS]),
-    .dep_input      (dep_input[4*SLICE_OUTPUTS*0 +: 4*SLICE_OUTPUTS]),
+    .dep_valid      (slice_dep_valid[0]),
+    .dep_input      (slice_dep_input[0]),
     .dep_ready      (dep_ready[0]),
     .row_part_occ   (row_part_occ[0]),
     .row_total_occ  (row_total_occ),
-    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*0 +: OCC_BITS*SLICE_OUTPUTS]),
-    .egr_valid      (egr_valid[SLICE_OUTPUTS*0 +: SLICE_OUTPUTS]),
-    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*0 +: BEAT_BITS*SLICE_OUTPUTS]),
-    .egr_credit     (egr_credit[SLICE_OUTPUTS*0 +: SLICE_OUTPUTS]),
+    .col_occ_count  (slice_col_occ_count[0]),
+    .egr_valid      (slice_egr_valid[0]),
+    .egr_data       (slice_egr_data[0]),
+    .egr_credit     (slice_egr_credit[0]),
     .egr_ready      (slice_egr_ready[0]),
     .ring_in_valid  (node_in_valid[1]),
     .ring_in_data   (node_in_data[1]),
@@ -221,15 +240,15 @@ module xbar
     .bus_dest       (slice_bus_dest),
     .bus_data       (slice_bus_data),
     .bus_time       (slice_bus_time),
-    .dep_valid      (dep_valid[SLICE_OUTPUTS*1 +: SLICE_OUTPUTS]),
-    .dep_input      (dep_input[4*SLICE_OUTPUTS*1 +: 4*SLICE_OUTPUTS]),
+    .dep_valid      (slice_dep_valid[1]),
+    .dep_input      (slice_dep_input[1]),
     .dep_ready      (dep_ready[1]),
     .row_part_occ   (row_part_occ[1]),
     .row_total_occ  (row_total_occ),
-    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*1 +: OCC_BITS*SLICE_OUTPUTS]),
-    .egr_valid      (egr_valid[SLICE_OUTPUTS*1 +: SLICE_OUTPUTS]),
-    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*1 +: BEAT_BITS*SLICE_OUTPUTS]),
-    .egr_credit     (egr_credit[SLICE_OUTPUTS*1 +: SLICE_OUTPUTS]),
+    .col_occ_count  (slice_col_occ_count[1]),
+    .egr_valid      (slice_egr_valid[1]),
+    .egr_data       (slice_egr_data[1]),
+    .egr_credit     (slice_egr_credit[1]),
     .egr_ready      (slice_egr_ready[1]),
     .ring_in_valid  (node_in_valid[2]),
     .ring_in_data   (node_in_data[2]),
@@ -250,15 +269,15 @@ module xbar
     .bus_dest       (slice_bus_dest),
     .bus_data       (slice_bus_data),
     .bus_time       (slice_bus_time),
-    .dep_valid      (dep_valid[SLICE_OUTPUTS*2 +: SLICE_OUTPUTS]),
-    .dep_input      (dep_input[4*SLICE_OUTPUTS*2 +: 4*SLICE_OUTPUTS]),
+    .dep_valid      (slice_dep_valid[2]),
+    .dep_input      (slice_dep_input[2]),
     .dep_ready      (dep_ready[2]),
     .row_part_occ   (row_part_occ[2]),
     .row_total_occ  (row_total_occ),
-    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*2 +: OCC_BITS*SLICE_OUTPUTS]),
-    .egr_valid      (egr_valid[SLICE_OUTPUTS*2 +: SLICE_OUTPUTS]),
-    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*2 +: BEAT_BITS*SLICE_OUTPUTS]),
-    .egr_credit     (egr_credit[SLICE_OUTPUTS*2 +: SLICE_OUTPUTS]),
+    .col_occ_count  (slice_col_occ_count[2]),
+    .egr_valid      (slice_egr_valid[2]),
+    .egr_data       (slice_egr_data[2]),
+    .egr_credit     (slice_egr_credit[2]),
     .egr_ready      (slice_egr_ready[2]),
     .ring_in_valid  (node_in_valid[3]),
     .ring_in_data   (node_in_data[3]),
@@ -279,15 +298,15 @@ module xbar
     .bus_dest       (slice_bus_dest),
     .bus_data       (slice_bus_data),
     .bus_time       (slice_bus_time),
-    .dep_valid      (dep_valid[SLICE_OUTPUTS*3 +: SLICE_OUTPUTS]),
-    .dep_input      (dep_input[4*SLICE_OUTPUTS*3 +: 4*SLICE_OUTPUTS]),
+    .dep_valid      (slice_dep_valid[3]),
+    .dep_input      (slice_dep_input[3]),
     .dep_ready      (dep_ready[3]),
     .row_part_occ   (row_part_occ[3]),
     .row_total_occ  (row_total_occ),
-    .col_occ_count  (col_occ_count[OCC_BITS*SLICE_OUTPUTS*3 +: OCC_BITS*SLICE_OUTPUTS]),
-    .egr_valid      (egr_valid[SLICE_OUTPUTS*3 +: SLICE_OUTPUTS]),
-    .egr_data       (egr_data[BEAT_BITS*SLICE_OUTPUTS*3 +: BEAT_BITS*SLICE_OUTPUTS]),
-    .egr_credit     (egr_credit[SLICE_OUTPUTS*3 +: SLICE_OUTPUTS]),
+    .col_occ_count  (slice_col_occ_count[3]),
+    .egr_valid      (slice_egr_valid[3]),
+    .egr_data       (slice_egr_data[3]),
+    .egr_credit     (slice_egr_credit[3]),
     .egr_ready      (slice_egr_ready[3]),
     .ring_in_valid  (node_in_valid[4]),
     .ring_in_data   (node_in_data[4]),

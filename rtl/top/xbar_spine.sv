@@ -16,14 +16,15 @@ module xbar_spine
 );
 
   // SLICE DECODE
+  // Output j belongs to slice j mod 4 as its output j / 4.
   logic [SLICES*BUSES-1:0] valid_next;
   logic [2*BUSES-1:0]      dest_next;
 
   always_comb begin
     for (int k = 0; k < BUSES; k++) begin
-      dest_next[2*k +: 2] = bus_dest[4*k +: 2];
+      dest_next[2*k +: 2] = bus_dest[4*k + 2 +: 2];
       for (int s = 0; s < SLICES; s++) begin
-        valid_next[BUSES*s + k] = bus_valid[k] && (bus_dest[4*k + 2 +: 2] == 2'(s));
+        valid_next[BUSES*s + k] = bus_valid[k] && (bus_dest[4*k +: 2] == 2'(s));
       end
     end
   end
