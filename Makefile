@@ -1,4 +1,6 @@
 include tools/tools.mk
+include models/model.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -160,3 +162,9 @@ ci-early-%: $(BUILD)/%/place.odb FORCE
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
 	  || { tail -30 $(EARLY_DIR)/$*.log; exit 1; }
 	tail -5 $(EARLY_DIR)/$*.log
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure; the script ends with one summary line.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
