@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work, from the requirements and the plan alone. Three independent reads each hunted one kind of fault across the whole design (ordinary operation; limits, errors and mode changes; budgets), worked concrete cases by hand and reported only faults they could show. Nine distinct faults came out. R10 came later, from the first top placement, and changes the numbering of outputs within the slices; it has not had an independent review read. The specification carries each fix, and each needs the test or run named in the last column. The state column says what has run so far.
+The plan was reviewed once before design work, from the requirements and the plan alone. Three independent reads each hunted one kind of fault across the whole design (ordinary operation; limits, errors and mode changes; budgets), worked concrete cases by hand and reported only faults they could show. Nine distinct faults came out. R10 came later, from the first top placement, and changes the numbering of outputs within the slices; an independent read of it, from the requirements, the plan and the change, found two faults, R11 and R12. The specification carries each fix, and each needs the test or run named in the last column. The state column says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +73,15 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Slice s serves outputs s, s + 4, s + 8 and s + 12, so the north pins of outputs 0 to 15 run west to east above the bus columns that drive them; the spine decodes the slice from DEST[1:0].
      - Top placement run (runs/02-first-placement.rst); the testbench checks the beat-0 phase of every output; the floorplan check holds the pin order.
      - top +40.6 ps at placement
+   * - R11
+     - medium
+     - Review of R10: the ingress partition still grouped its departure and column-occupancy pins by the old numbering, so 168 wires of 12 slice outputs jogged up to 218 um east-west in the channels (about 674 um in all against 560 um in the budget).
+     - Column k of the ingress partition takes plane outputs 4k to 4k + 3; the floorplan check now holds those pins to their column.
+     - The floorplan check, which reported 168 misplaced pins on the old ingress placement and passes on the corrected one.
+     - fixed at placement
+   * - R12
+     - low
+     - Review of R10: the slices are identical, so only one slice's egress pins line up with its die pins; slice 0's wires run 447 um north and jog up to 54 um, against the 450 um that the egress budgets assumed, and slice 3's jogs share the 3.24 um north margin.
+     - Budgets restated for 505 um (about 250 ps repeated, inside the slice's 650 ps output budget); north-margin congestion to be checked at the first top route.
+     - Top placement (+52.6 ps on these paths); the first top route.
+     - open until the top is routed

@@ -360,6 +360,14 @@ if {$level eq "ingress"} {
     check_pin_group "bus $k" north [bus_bits bus_dest [expr {4 * $k + 3}] [expr {4 * $k}]] $low $high
     check_pin_group "bus $k" north [bus_bits bus_time [expr {16 * $k + 15}] [expr {16 * $k}]] $low $high
     check_pin_group "bus $k" north [bus_bits bus_data [expr {256 * $k + 255}] [expr {256 * $k}]] $low $high
+    # Column k meets local output k of every slice, which is plane output 4k + s of slice s.
+    for {set s 0} {$s < 4} {incr s} {
+      set output [expr {4 * $k + $s}]
+      set pins [list "dep_valid\[$output\]"]
+      lappend pins {*}[bus_bits dep_input [expr {4 * $output + 3}] [expr {4 * $output}]]
+      lappend pins {*}[bus_bits col_occ_count [expr {9 * $output + 8}] [expr {9 * $output}]]
+      check_pin_group "output $output" north $pins $low $high
+    }
   }
 }
 

@@ -36,8 +36,9 @@ for {set k 0} {$k < 4} {incr k} {
   lappend pins {*}[bus_bits bus_dest [expr {4 * $k + 3}] [expr {4 * $k}]]
   lappend pins {*}[bus_bits bus_time [expr {16 * $k + 15}] [expr {16 * $k}]]
   lappend pins {*}[bus_bits bus_data [expr {256 * $k + 255}] [expr {256 * $k}]]
+  # Column k of every slice carries local output k, which is plane output 4k + s of slice s.
   for {set s 0} {$s < 4} {incr s} {
-    set output [expr {4 * $s + $k}]
+    set output [expr {4 * $k + $s}]
     lappend pins "dep_valid\[$output\]"
     lappend pins {*}[bus_bits dep_input [expr {4 * $output + 3}] [expr {4 * $output}]]
     lappend pins {*}[bus_bits col_occ_count [expr {9 * $output + 8}] [expr {9 * $output}]]
