@@ -1,0 +1,90 @@
+Runs
+====
+
+One line for each run that reached a stage. Setup figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty); before the clock tree they use ideal clocks, so hold is not yet judged. Area is the standard-cell area after the stage, and utilization is that area over the core less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS func / shift (ps)
+     - TNS func (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+   * - 01 trial synthesis
+     - 9116541
+     - slice, depth 16
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 4,097 (logic), 31,802 cells
+   * - 02 first placement
+     - 9116541
+     - slice
+     - global placement
+     - -94.3 / not run
+     - -5,892
+     - not judged
+     - 20,799
+     - not run
+     - 5,826, 41.3%
+   * - 02 first placement
+     - 9116541
+     - top
+     - global placement
+     - -504 / not run
+     - not recorded
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - 02 placement with repair
+     - a20f2d4
+     - slice
+     - placement, repair
+     - +40.8 / +769.9
+     - 0
+     - not judged
+     - 23,965
+     - not run
+     - 5,567, 39.5%
+   * - 02 placement with repair
+     - a20f2d4
+     - ingress
+     - placement, repair
+     - +101.5 / +759.0
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 2,798, 42.4%
+   * - 02 placement with repair
+     - e1f30d3
+     - top
+     - placement, repair
+     - +52.6 / +386.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 3,273 (own cells)
+   * - 03 top IR
+     - a20f2d4
+     - top
+     - floorplan, static IR
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - not run
+     - VDD 1.73%, VSS 2.38% drop
+
+Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement.
