@@ -110,7 +110,7 @@ Beat 0 carries the header of the specification (DEST in bits [3:0], ECT in bit 4
 Cells out
 ---------
 
-Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
+Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. Every cycle in which ``egr_credit[j]`` is high adds one credit, so two high cycles in a row are two credits. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
 
 Cells of one crosspoint leave in the order in which they arrived. Among the heads of output j's 16 queues, the plane sends the stale one, else the one with the oldest enqueue time, else the one whose input has the largest NLB, else the one with the lowest input number. A head counts as stale once it is 2^14 cycles old or more. The ages and NLB are those the arbiter saw up to four cycles before the grant, so the order among cells that arrive within a few cycles of each other is free.
 
@@ -150,12 +150,12 @@ The ring carries 16-bit flits with a valid bit. A request is a header flit follo
 
 Each node passes a flit on one ring_clk cycle later, and each top repeater adds one more. A node passes a header whose OP is 00 or 11, and its data flit, unchanged. A node that sees OP 01 or 10 with HOP not zero passes it with HOP less one. The node that sees HOP zero serves the request and passes the header with OP 11. For a write it stores the data flit and passes it unchanged. For a read it passes the register's value in place of the data flit. A register that does not exist reads as zero and ignores writes. A request that no node serves leaves the plane with its OP unchanged and HOP less five.
 
-During its ring reset a node ignores ``ring_in`` and drives ``ring_out_valid`` low, and a request in flight is lost. During a core reset alone the ring serves requests normally, and the core copies follow once the core reset ends.
+During its ring reset a node ignores ``ring_in`` and drives ``ring_out_valid`` low, and a request in flight is lost. The last top repeater follows the last node by one ring cycle, so ``ring_out_valid`` can still carry one flit in the first ring cycle of a ring reset and is low from the second. During a core reset alone the ring serves requests normally, and the core copies follow once the core reset ends.
 
 Registers
 ---------
 
-All registers are 16 bits in the ring domain. Unused bits read as zero. The core logic uses a held copy that follows every write about ten ring cycles later.
+All registers are 16 bits in the ring domain. Unused bits read as zero. The core logic uses a held copy that follows every write within 32 ring cycles of the write's data flit reaching its node.
 
 .. list-table::
    :header-rows: 1

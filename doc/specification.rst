@@ -211,7 +211,7 @@ NCB at the grant is the column sum seen in phase o+1, which is the occupancy of 
 
 The serializer rewrites the header as it takes the cell.
 
-- ECN: with ECN_EN set and ECT set in the header, CE is set when NCB > ECN_MIN and (NCB - ECN_MIN) x ECN_SLOPE > L, where NCB is the output occupancy at the grant and L is the slice's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifting right with the feedback taken from bits 0, 2, 3 and 5, seed 0xACE1 at core reset, one step a cycle) in the cycle in which the serializer takes the cell. The marking probability is so linear in NCB above ECN_MIN, with slope ECN_SLOPE / 65536 per cell.
+- ECN: with ECN_EN set and ECT set in the header, CE is set when NCB > ECN_MIN and (NCB - ECN_MIN) x ECN_SLOPE > L, where NCB is the output occupancy at the grant and L is the slice's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifting right with the feedback taken from bits 0, 2, 3 and 5, seed 0xACE1 while the slice's synchronized core reset is high, one step a cycle from the first cycle after it falls, so it has taken two steps in the first cycle in which ``egr_ready`` is high) in the cycle in which the serializer takes the cell. The marking probability is so linear in NCB above ECN_MIN, with slope ECN_SLOPE / 65536 per cell.
 - Telemetry: with TEL_EN set and TEL set in the header, TEL_DEPTH takes NCB at the grant and TEL_SOJOURN takes the departure time of beat 0 minus the enqueue time, or 0xFFFF for a stale cell.
 
 Occupancy and credits
