@@ -25,10 +25,7 @@ gatesyn ref --top "$EQUIV_TOP" "${lib_options[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIV_RTL > "$work/ref.log" 2>&1
 
 # NETLIST COPY WITHOUT SCAN OUTPUTS
-# The chains are stitched only after placement, and the checker refuses the open scan inputs
-# until then, so the copy ties them low. With scan_en held low they select nothing.
 sed -E -e '/^ *scan_out,$/d' -e 's/^ *output (\[[0-9]+:0\] )?scan_out;/ wire \1scan_out;/' \
-  -e "s/^( SDF[^ ]+ [^ ]+ +\()(\.CLK)/\1.SI(1'b0),\n    \2/" \
   "$EQUIV_NETLIST" > "$work/in/net.v"
 if grep -q "output .*scan_out;" "$work/in/net.v"; then
   echo "scan_out is still a port of the netlist copy"

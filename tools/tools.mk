@@ -18,8 +18,11 @@ SYNTH_RUN = $(SYNTH) --run-record $(@D)/synth.record.json tools/synth.tcl
 SYNTH_SUMMARY = grep -h FLOW-040
 
 # PLACE AND ROUTE
-# A stage script gets BUILD_DIR and SDC_FILE from the environment.
+# A stage script gets BUILD_DIR and SDC_FILE from the environment, and the router's own steps
+# from the hooks file.
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # SIMULATION
 SIM_RUN = $(SIM) sim
