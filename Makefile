@@ -25,7 +25,10 @@ TOP_slice := xbar_slice
 TOP_ingress := xbar_ingress
 TOP_xbar := xbar
 BLACKBOXES_xbar := xbar_slice xbar_ingress
-ABSTRACTS_xbar := $(foreach level,slice ingress,$(BUILD)/$(level)/$(TOP_$(level)).lef $(BUILD)/$(level)/$(TOP_$(level))_SS.lib)
+VIEW_CORNERS := slow typical fast
+views_of = $(BUILD)/$(1)/views/$(TOP_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(TOP_$(1))_$(corner).lib)
+ABSTRACTS_xbar = $(foreach level,slice ingress,$(call views_of,$(level)))
+GDS_xbar = $(BUILD)/slice/final.gds $(BUILD)/ingress/final.gds
 
 sdc_of = $(CONSTRAINTS_DIR)/$(1).sdc
 
@@ -38,6 +41,10 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 place-%: $(BUILD)/%/place.odb ;
+scan-%: $(BUILD)/%/scan.odb ;
+clock-%: $(BUILD)/%/clock.odb ;
+route-%: $(BUILD)/%/route.odb ;
+gds-%: $(BUILD)/%/final.gds ;
 
 # CONTENT STAMPS
 # A stamp holds a hash over the content of a stage's inputs and its settings, and is rewritten
@@ -57,7 +64,25 @@ $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 	$(call refresh_stamp,$< $(call sdc_of,$*) $(ABSTRACTS_$*) $(FLOW_COMMON) $(addprefix flow/$*/,setup.tcl place.tcl) tools/tools.mk,$(PNR_VERSION))
 
+# Stages after placement: each reads the one before it.
+stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(addprefix flow/$(1)/,setup.tcl $(2).tcl) tools/tools.mk $(PNR_HOOKS)
+
+$(BUILD)/%/scan.stamp: $(BUILD)/%/place.odb FORCE
+	$(call refresh_stamp,$< $(call stage_inputs,$*,scan),$(PNR_VERSION))
+
+$(BUILD)/%/clock.stamp: $(BUILD)/%/scan.odb FORCE
+	$(call refresh_stamp,$< $(call stage_inputs,$*,clock),$(PNR_VERSION))
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/clock.odb FORCE
+	$(call refresh_stamp,$< $(call stage_inputs,$*,route),$(PNR_VERSION))
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb flow/common/gds.py FORCE
+	$(call refresh_stamp,$^ $(ABSTRACTS_$*) $(FLOW_COMMON) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
+
 $(BUILD)/xbar/floorplan.stamp $(BUILD)/xbar/place.stamp: $(ABSTRACTS_xbar)
+$(BUILD)/xbar/scan.stamp $(BUILD)/xbar/clock.stamp $(BUILD)/xbar/route.stamp: $(ABSTRACTS_xbar)
+$(BUILD)/xbar/scan.stamp: $(BUILD)/slice/scan_chains.txt $(BUILD)/ingress/scan_chains.txt
+$(BUILD)/xbar/final.stamp: $(GDS_xbar)
 
 # SYNTHESIS
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
@@ -71,6 +96,20 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/$*/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 
+run_stage = BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/$*/$(1).tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+
+# Setup and hold of a stage in each mode at the slow and fast corners, and clock slew at typical.
+stage_timing = for mode in $(MODES); do \
+	  LEVEL=$* TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNERS="slow fast" BUILD_DIR=$(@D) \
+	    SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/stage_timing.tcl > $(@D)/$(1).$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/$(1).$$mode.log; exit 1; }; \
+	done; \
+	LEVEL=$* TIMING_STAGE=$(1) TIMING_MODE=func TIMING_CORNERS=typical BUILD_DIR=$(@D) \
+	  SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/stage_timing.tcl > $(@D)/$(1).typical.log 2>&1 \
+	  || { tail -20 $(@D)/$(1).typical.log; exit 1; }; \
+	cat $(@D)/$(1).figures
+
 # GLOBAL PLACEMENT
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/$*/place.tcl > $(@D)/place.log 2>&1 \
@@ -82,8 +121,65 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	done
 	cat $(@D)/place.figures
 
-$(BUILD)/slice/xbar_slice.lef $(BUILD)/slice/xbar_slice_SS.lib: $(BUILD)/slice/place.odb ;
-$(BUILD)/ingress/xbar_ingress.lef $(BUILD)/ingress/xbar_ingress_SS.lib: $(BUILD)/ingress/place.odb ;
+# SCAN CHAINS
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.stamp
+	$(call run_stage,scan)
+
+# CLOCK TREE
+$(BUILD)/%/clock.odb: $(BUILD)/%/clock.stamp
+	$(call run_stage,clock)
+	$(call stage_timing,clock)
+
+# ROUTING
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	$(call run_stage,route)
+	$(call stage_timing,route)
+
+# FINAL DATABASE AND GDS
+# The memories ship no layout, so their cells are left empty in the GDS.
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach name,fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.stamp
+	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -20 $(@D)/final.log; exit 1; }
+	klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(ABSTRACTS_$*)))" \
+	  -rd gds_files="$(CELL_GDS)" -rd block_gds_files="$(abspath $(GDS_$*))" -rd allow_empty='fake.*' -rd design=$(TOP_$*) \
+	  -rd def_file=$(abspath $(@D)/final.def) -rd out_file=$(abspath $@).tmp \
+	  -r flow/common/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/scan.odb ;
+
+# PARTITION VIEWS
+# The top's abstract, and a Liberty for each corner, each written in a session of its own.
+.PHONY: views-slice views-ingress
+views-slice: $(call views_of,slice)
+views-ingress: $(call views_of,ingress)
+define partition_views
+$(call views_of,$(1)) &: $(BUILD)/$(1)/final.gds flow/common/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) VIEW_CORNER=$$$$corner BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) \
+	    $(PNR_RUN) flow/common/views.tcl > $(BUILD)/$(1)/views.$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/views.$$$$corner.log; exit 1; }; \
+	done
+endef
+$(foreach level,slice ingress,$(eval $(call partition_views,$(level))))
+
+# Views of the placed partitions, with the placement's wire estimate, for the top's early run in CI.
+placed_views_of = $(BUILD)/$(1)/views-place/$(TOP_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views-place/$(TOP_$(1))_$(corner).lib)
+define placed_partition_views
+$(call placed_views_of,$(1)) &: $(BUILD)/$(1)/place.odb flow/common/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_STAGE=place BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) \
+	    $(PNR_RUN) flow/common/views.tcl > $(BUILD)/$(1)/views-place.$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/views-place.$$$$corner.log; exit 1; }; \
+	done
+endef
+$(foreach level,slice ingress,$(eval $(call placed_partition_views,$(level))))
 
 # FLOORPLAN CHECK
 check-floorplan-%: $(BUILD)/%/place.odb
@@ -150,21 +246,170 @@ ci-flow-faults: $(BUILD)/slice/place.odb
 	  $(call expect_failure,$$case,$(call check_placed,$$bad,$(call sdc_of,slice),func)) || exit 1; \
 	done
 
-ci-equiv: $(BUILD)/slice/place.odb
-	EQUIV_TOP=$(TOP_slice) EQUIV_RTL="$(RTL_slice)" EQUIV_NETLIST=$(BUILD)/slice/place.v \
+ci-equiv: $(BUILD)/slice/scan.odb
+	EQUIV_TOP=$(TOP_slice) EQUIV_RTL="$(RTL_slice)" EQUIV_NETLIST=$(BUILD)/slice/scan.v \
 	  EQUIV_STAGES=$(BUILD)/slice/stages EQUIV_DIR=$(BUILD)/slice/equiv $(EQUIV_CHECK)
 
 # Each level's constraints against its limits on its placed layout, every mode and corner.
 EARLY_DIR := $(BUILD)/signoff-early
 ci-early: $(addprefix ci-early-,$(LEVELS))
-ci-early-%: $(BUILD)/%/place.odb FORCE
+ci-early-slice ci-early-ingress: ci-early-%: $(BUILD)/%/place.odb FORCE
 	mkdir -p $(EARLY_DIR)
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
 	  || { tail -30 $(EARLY_DIR)/$*.log; exit 1; }
 	tail -5 $(EARLY_DIR)/$*.log
+
+# CI does not route the partitions, so the top is judged on its synthesized netlist, with the
+# placed partitions' views.
+ci-early-xbar: $(BUILD)/xbar/synth.v $(call placed_views_of,slice) $(call placed_views_of,ingress) FORCE
+	mkdir -p $(EARLY_DIR)
+	signoff run signoff/xbar.toml -D partition_views=views-place --early $< --out $(EARLY_DIR)/xbar \
+	  > $(EARLY_DIR)/xbar.log 2>&1 || { tail -30 $(EARLY_DIR)/xbar.log; exit 1; }
+	tail -5 $(EARLY_DIR)/xbar.log
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the script ends with one summary line.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# OWN CHECKS
+# Each bad case must make its check fail with the check's own failure line, so a case that no
+# longer applies, or a run that breaks for another reason, fails the -bad target.
+include tools/checks.mk
+.PHONY: check-reset-x check-reset-x-bad check-scan check-scan-bad
+CHECK_DIR := $(BUILD)/checks
+RTL_MODELS = $(sort $(wildcard $(RTL_DIR)/models/*.sv))
+
+# The kit ships cell models for the regular threshold flavor only, so each is copied once for
+# every flavor with its cell names renamed.
+KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+CELL_MODELS := $(foreach vt,R L SL,$(patsubst %.v,$(CHECK_DIR)/cells/%.$(vt).v,$(notdir $(KIT_MODELS))))
+$(CELL_MODELS) &: $(KIT_MODELS)
+	mkdir -p $(CHECK_DIR)/cells
+	for model in $(KIT_MODELS); do \
+	  for vt in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CHECK_DIR)/cells/$$(basename $$model .v).$$vt.v; \
+	  done; \
+	done
+CLOCK_GATE_MODEL = $(filter %SEQ_RVT_TT_220101.R.v,$(CELL_MODELS))
+
+# RESET FROM UNKNOWN STATE
+RESET_X_DIR := $(CHECK_DIR)/reset-x
+RESET_X_BENCH := tests/reset_x_tb.sv
+check-reset-x: $(CELL_MODELS)
+	mkdir -p $(RESET_X_DIR)
+	$(call check_sim,reset_x_tb,$(CLOCK_GATE_MODEL),$(RTL_xbar) $(RTL_MODELS) $(RESET_X_BENCH)) \
+	  > $(RESET_X_DIR)/run.log 2>&1 || { tail -30 $(RESET_X_DIR)/run.log; exit 1; }
+	grep -E "^(known|core reset|xbar)" $(RESET_X_DIR)/run.log
+	grep "RESET X CHECK PASS" $(RESET_X_DIR)/run.log
+
+# The case takes the core reset away from the slice's synchronizer in a copy of the RTL.
+RESET_X_CASE := tests/cases/reset_x_slice_core_reset.sed
+RESET_X_BAD_DIR := $(CHECK_DIR)/reset-x-bad
+check-reset-x-bad: $(CELL_MODELS)
+	rm -rf $(RESET_X_BAD_DIR)
+	mkdir -p $(RESET_X_BAD_DIR)
+	cp -r $(RTL_DIR) $(RESET_X_BAD_DIR)/rtl
+	sed -i -f $(RESET_X_CASE) $(RESET_X_BAD_DIR)/rtl/slice/xbar_slice.sv
+	! cmp -s $(RTL_DIR)/slice/xbar_slice.sv $(RESET_X_BAD_DIR)/rtl/slice/xbar_slice.sv
+	! $(call check_sim,reset_x_tb,$(CLOCK_GATE_MODEL), \
+	  $(patsubst $(RTL_DIR)/%,$(RESET_X_BAD_DIR)/rtl/%,$(RTL_xbar) $(RTL_MODELS)) $(RESET_X_BENCH)) \
+	  > $(RESET_X_BAD_DIR)/run.log 2>&1
+	grep -E "unknown in|RESET X CHECK FAIL" $(RESET_X_BAD_DIR)/run.log
+
+# SCAN SHIFT
+# Each level's netlist shifts a pattern through every chain of its chain list. The top runs
+# with its partitions' netlists of the same stage.
+SCAN_STAGE ?= final
+SCAN_BENCH := tests/scan_shift_tb.sv
+scan_stage_output = $(BUILD)/$(1)/$(if $(filter final,$(SCAN_STAGE)),final.gds,scan.odb)
+scan_netlists_slice = $(BUILD)/slice/$(SCAN_STAGE).v
+scan_netlists_ingress = $(BUILD)/ingress/$(SCAN_STAGE).v
+scan_netlists_xbar = $(BUILD)/xbar/$(SCAN_STAGE).v $(scan_netlists_slice) $(scan_netlists_ingress)
+chain_plusargs = $$(awk 'NF == 3 {printf " +length%s=%s +inversions%s=%s", $$1, $$2, $$1, $$3}' $(1))
+scan_sim = $(call check_sim_netlist,scan_shift_tb,$(CELL_MODELS),$(RTL_MODELS) $(2) $(SCAN_BENCH),SCAN_DUT=$(1),$(3))
+
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+# Every scan flop of the netlist must be on a chain of the list.
+define scan_check
+.PHONY: check-scan-$(1)
+check-scan-$(1): $(CELL_MODELS) $(BUILD)/$(1)/scan_chains.txt $(call scan_stage_output,$(1))
+	mkdir -p $(CHECK_DIR)/scan-$(1)
+	flops=$$$$(awk -v top=$(TOP_$(1)) -f scripts/count_scan_flops.awk $$(scan_netlists_$(1))); \
+	chained=$$$$(awk 'NF == 3 {sum += $$$$2} END {print sum + 0}' $(BUILD)/$(1)/scan_chains.txt); \
+	echo "$(1): $$$$flops scan flops, $$$$chained on chains"; \
+	test "$$$$flops" -eq "$$$$chained"
+	$$(call scan_sim,$(TOP_$(1)),$$(scan_netlists_$(1)),$$(call chain_plusargs,$(BUILD)/$(1)/scan_chains.txt)) \
+	  > $(CHECK_DIR)/scan-$(1)/run.log 2>&1 || { tail -30 $(CHECK_DIR)/scan-$(1)/run.log; exit 1; }
+	grep -E "^chain|SCAN SHIFT CHECK PASS" $(CHECK_DIR)/scan-$(1)/run.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_check,$(level))))
+
+# The case cuts the scan input of the flop halfway along chain 1 of the slice.
+SCAN_CASE := tests/cases/scan_cut_link.awk
+SCAN_BAD_DIR := $(CHECK_DIR)/scan-bad
+check-scan-bad: $(CELL_MODELS) $(BUILD)/slice/scan_chains.txt $(call scan_stage_output,slice)
+	mkdir -p $(SCAN_BAD_DIR)
+	flop=$$(awk 'NF == 3 && $$1 == 1 {start = NR; half = int($$2 / 2)} start && NR == start + half {print; exit}' \
+	  $(BUILD)/slice/scan_chains.txt); \
+	awk -v flop="$$flop" -f $(SCAN_CASE) $(scan_netlists_slice) > $(SCAN_BAD_DIR)/xbar_slice.v
+	! $(call scan_sim,xbar_slice,$(SCAN_BAD_DIR)/xbar_slice.v,$(call chain_plusargs,$(BUILD)/slice/scan_chains.txt)) \
+	  > $(SCAN_BAD_DIR)/run.log 2>&1
+	grep -E "^chain|SCAN SHIFT CHECK FAIL" $(SCAN_BAD_DIR)/run.log
+
+# TARGETS ON THE FINAL LAYOUT
+# Pin order and the top's channels are held by the floorplan check, which runs with this one.
+.PHONY: check-targets check-targets-bad
+TARGETS_DIR := $(CHECK_DIR)/targets
+check-targets: $(addprefix check-targets-,$(LEVELS)) check-floorplan
+
+check-targets-%: $(BUILD)/%/final.gds
+	mkdir -p $(TARGETS_DIR)
+	CHECK_LEVEL=$* CHECK_DESIGN=$(BUILD)/$*/final.odb $(PNR_RUN) scripts/check_targets.tcl > $(TARGETS_DIR)/$*.log 2>&1 \
+	  || { grep -E "^(FAIL|utilization|SLVT|pin|port|core_clk|ring_clk|target)" $(TARGETS_DIR)/$*.log; exit 1; }
+	grep -E "^(utilization|SLVT|pin|port|core_clk|ring_clk|target)" $(TARGETS_DIR)/$*.log
+
+TARGETS_CASE := tests/cases/slice_target_faults.tcl
+check-targets-bad: $(BUILD)/slice/final.gds
+	mkdir -p $(TARGETS_DIR)
+	FAULTS_IN=$(BUILD)/slice/final.odb FAULTS_OUT=$(TARGETS_DIR)/slice_faults.odb $(PNR_RUN) $(TARGETS_CASE) \
+	  > $(TARGETS_DIR)/slice_faults.log 2>&1 || { tail -20 $(TARGETS_DIR)/slice_faults.log; exit 1; }
+	! CHECK_LEVEL=slice CHECK_DESIGN=$(TARGETS_DIR)/slice_faults.odb $(PNR_RUN) scripts/check_targets.tcl \
+	  > $(TARGETS_DIR)/bad.log 2>&1
+	grep "# expect:" $(TARGETS_CASE) | sed 's/.*# expect: //' | while read -r expected; do \
+	  grep -F -- "$$expected" $(TARGETS_DIR)/bad.log || { echo "not reported: $$expected"; exit 1; }; \
+	done
+
+# FLAT TIMING
+# Every level's final database is written out again as a netlist and its parasitics in one
+# session, so that their net names agree, and the top is then timed flat in each mode.
+.PHONY: check-flat check-flat-bad
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_NETLISTS = $(FLAT_DIR)/slice.v $(FLAT_DIR)/ingress.v $(FLAT_DIR)/xbar.v
+FLAT_SPEFS = top $(FLAT_DIR)/xbar.spef u_ingress $(FLAT_DIR)/ingress.spef \
+	$(foreach slice,0 1 2 3,u_slice$(slice) $(FLAT_DIR)/slice.spef)
+flat_run = CHECK_MODE=$(1) CHECK_REPORT=$(FLAT_DIR)/$(2).rpt CHECK_NETLISTS="$(FLAT_NETLISTS)" CHECK_SPEFS="$(FLAT_SPEFS)" \
+	CHECK_EXTRA_SDC="$(3)" $(PNR_RUN) scripts/check_flat.tcl > $(FLAT_DIR)/$(2).log 2>&1
+
+$(FLAT_DIR)/%.spef $(FLAT_DIR)/%.v: $(BUILD)/%/final.gds scripts/write_spef.tcl
+	mkdir -p $(FLAT_DIR)
+	CHECK_LEVEL=$* CHECK_DESIGN=$(BUILD)/$*/final.odb SPEF_FILE=$(FLAT_DIR)/$*.spef NETLIST_FILE=$(FLAT_DIR)/$*.v \
+	  $(PNR_RUN) scripts/write_spef.tcl > $(FLAT_DIR)/$*.spef.log 2>&1 || { tail -20 $(FLAT_DIR)/$*.spef.log; exit 1; }
+
+check-flat: $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level).spef)
+	failed=0; \
+	for mode in $(MODES); do \
+	  $(call flat_run,$$mode,$$mode,) || failed=1; \
+	  grep -E "^(func|shift|partition|flat|Error)" $(FLAT_DIR)/$$mode.log; \
+	done; \
+	exit $$failed
+
+# The case adds more setup uncertainty to the core clock than any path has slack, so setup
+# must fail at the fast corner too.
+FLAT_CASE := tests/cases/flat_uncertainty.sdc
+check-flat-bad: $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level).spef)
+	! $(call flat_run,func,bad,$(FLAT_CASE))
+	grep -E "^func fast: setup WNS -" $(FLAT_DIR)/bad.log
+	grep "flat timing in func: negative slack" $(FLAT_DIR)/bad.log

@@ -1,6 +1,10 @@
 include = "signoff/xbar.limits.toml"
 design = "designs/xbar.json"
 
+# The partitions' views: those of the routed layouts, or views-place for an early run.
+[vars]
+partition_views = "views"
+
 [files]
 synth = "build/xbar/synth.v"
 def = "build/xbar/final.def"
@@ -25,12 +29,18 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # HARDENED PARTITIONS
-# Views are named once the partitions are routed; until then the early run takes their RTL ports.
+# Views of the routed partitions: the abstract, the layout and one Liberty a corner.
 [[macro]]
 name = "xbar_slice"
+lef = "build/slice/$partition_views/xbar_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/$partition_views/xbar_slice_slow.lib", typical = "build/slice/$partition_views/xbar_slice_typical.lib", fast = "build/slice/$partition_views/xbar_slice_fast.lib" }
 
 [[macro]]
 name = "xbar_ingress"
+lef = "build/ingress/$partition_views/xbar_ingress.lef"
+gds = "build/ingress/final.gds"
+lib = { slow = "build/ingress/$partition_views/xbar_ingress_slow.lib", typical = "build/ingress/$partition_views/xbar_ingress_typical.lib", fast = "build/ingress/$partition_views/xbar_ingress_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

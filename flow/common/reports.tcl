@@ -40,3 +40,36 @@ proc write_stage_reports {path_prefix} {
   report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $path_prefix.timing.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path_prefix.timing.rpt
 }
+
+proc append_figure {path_prefix name value} {
+  set out [open $path_prefix.figures a]
+  puts $out [format "%-22s %s" $name $value]
+  close $out
+  puts [format "%-22s %s" $name $value]
+}
+
+# Mean latency and skew of each clock's registers at each corner, from the sign-off helper that
+# the constraints source.
+proc append_clock_figures {path_prefix clocks} {
+  foreach clock $clocks {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      append_figure $path_prefix latency_${clock}_${corner}_ps [format %.1f $mean]
+      append_figure $path_prefix skew_${clock}_${corner}_ps [format %.1f $skew]
+    }
+  }
+}
+
+proc count_violations {path} {
+  set count 0
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}

@@ -1,7 +1,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach file {kit plane pins macros scan reports} {
+foreach file {kit corners plane pins macros scan clock reports} {
   source $flow_dir/common/$file.tcl
 }
+source $::env(PNR_HOOKS)
 
 set design xbar_ingress
 set build_dir $::env(BUILD_DIR)
@@ -21,3 +22,29 @@ set pin_layer_horizontal M4
 # PLACEMENT
 set tap_distance 25
 set place_density 0.62
+
+# CLOCK TREE
+# The tree is LVT, with a stronger root, and aims below the 60 ps clock-pin slew at typical.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_sink_slew 60
+set clock_skew 0
+set hold_margin 10
+# Sign-off, one corner a session, picks other reference pins for the port budgets than the
+# flow does with both corners loaded, and read hold at ingress ports up to 27 ps worse.
+set routed_hold_margin 30
+# Input ports count from the mean clock arrival without credit for the shared tree, so every
+# input register needs about 60 ps of hold delay at the slow corner. That takes more buffers
+# than the repair's default cap of a fifth of the cells.
+set hold_buffer_percent 50
+set macro_clock_advance {}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_inverter INVx2_ASAP7_75t_L
+
+# ROUTING
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set route_bottom_layer M2
+set route_congestion_option {}
+# A route that does not close stops after this many seconds, with its violations in the report.
+set route_time_limit 1500
+set route_top_layer M6

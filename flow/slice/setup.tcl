@@ -1,7 +1,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach file {kit plane pins macros scan reports} {
+foreach file {kit corners plane pins macros scan clock reports} {
   source $flow_dir/common/$file.tcl
 }
+source $::env(PNR_HOOKS)
 
 set design xbar_slice
 set build_dir $::env(BUILD_DIR)
@@ -32,3 +33,37 @@ set place_density 0.60
 # Cell density in the pin channels is held down during global placement, so the channels keep
 # their tracks for the bank pins.
 set channel_density 25
+
+# CLOCK TREE
+# The tree is LVT, with a stronger root, and aims below the 60 ps clock-pin slew at typical.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_sink_slew 60
+set clock_skew 0
+set hold_margin 10
+# Sign-off, one corner a session, picks other reference pins for the port budgets than the
+# flow does with both corners loaded, and read hold at ingress ports up to 27 ps worse.
+set routed_hold_margin 30
+
+# Bank and timestamp read clocks are fed four levels above the register leaves, about 70 ps
+# ahead of the registers at the fast corner, which covers the banks' 50 ps input hold without
+# hold buffers. The timestamp write clock stays at the leaves: it captures on the falling edge,
+# half a cycle after launch, so hold is far away and setup has only that half cycle.
+set macro_clock_advance {clk 3 rclk 3 wclk 0}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_inverter INVx2_ASAP7_75t_L
+
+# ROUTING RESERVE
+# The pin channels of bus columns 1 and 2 and the logic strip beside them take the read data of
+# both bank rows. With the usual 25% reserve on every layer, global routing overflowed there by
+# 27,000 tracks, mostly on M6. Only M2, where the cells' pins are reached, keeps a reserve.
+set route_adjustments {M2 0.05 M3 0 M4 0 M5 0 M6 0}
+set route_bottom_layer M2
+set route_top_layer M6
+
+# The slice does not route clean in this floorplan: the timestamp macros of columns 1 and 2
+# block the strip, and the pin channels of those columns overflow. Global routing goes on with
+# its overflow and detailed routing stops after ten minutes, so that the later steps have a
+# layout. Sign-off's routing check fails it until the floorplan changes.
+set route_congestion_option -allow_congestion
+set route_time_limit 600

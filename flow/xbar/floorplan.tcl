@@ -41,6 +41,15 @@ foreach row [$block getRows] {
   }
 }
 cut_rows
+
+# The rows left in the west margin beside the partitions go too. Legalization put about 5,000
+# repeaters of the buses into that 3 um column, and their wires overflowed it by 900% at routing.
+set margin_x [expr {round($plane_margin_x * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] <= $margin_x} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # PINS
