@@ -1,0 +1,30 @@
+set level $::env(CHECK_LEVEL)
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+set ::env(BUILD_DIR) [file join $root build $level]
+set ::env(SDC_FILE) [file join $root constraints $level.sdc]
+source $root/flow/$level/setup.tcl
+
+read_kit SS
+if {$level eq "xbar"} {
+  read_partitions
+}
+read_db $::env(CHECK_DESIGN)
+set block [ord::get_db_block]
+
+# NET NAMES
+# A port buffer takes its port onto a new net and leaves the port's name on the inner net. The
+# netlist writer then renames that net on its own, and the parasitics would miss it, so it is
+# renamed here and the netlist is written beside the parasitics.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "${name}_inner"
+    puts "renamed net $name"
+  }
+}
+
+extract_parasitics {*}$::env(SPEF_EXTRACT_OPTIONS) -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $::env(NETLIST_FILE)
