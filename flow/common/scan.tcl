@@ -257,15 +257,17 @@ proc scan_output_tail {chain} {
     set input [[$driver getInst] findITerm A]
     return [list $input [$input getNet]]
   }
-  # No buffer yet: the port leaves the net, and a new buffer drives it.
-  $bterm disconnect
-  set port_net [new_net "scan_out\[$chain\]_port"]
-  $bterm connect $port_net
+  # No buffer yet: the cells leave the port's net for an inner one, and a new buffer drives the port.
+  set inner [new_net "scan_out_${chain}_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   lassign [bterm_location $bterm] x y
-  set buffer [place_buffer "scan_out_buffer_$chain" $scan_port_buffer $net $port_net $x $y]
+  set buffer [place_buffer "scan_out_buffer_$chain" $scan_port_buffer $inner $net $x $y]
   set input [$buffer findITerm A]
   $input disconnect
-  return [list $input $net]
+  return [list $input $inner]
 }
 
 # Drops a tie cell that drives nothing after stitching.
@@ -349,17 +351,18 @@ proc buffer_bare_ports {master_name skip} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set x [expr {[$anchor xMin] / double($dbu)}]
     set y [expr {[$anchor yMin] / double($dbu)}]
-    set inner [new_net "${name}_port"]
+    # The port keeps its own net and name, and the cells move to the inner net. Moved the other
+    # way, a net named like the port but apart from it became a second driver of the port in the
+    # written netlist, and a loop where the port also fed back inside.
+    set inner [new_net "${name}_inner"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
       place_buffer "${name}_port_buffer" $master_name $net $inner $x $y
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      place_buffer "${name}_port_buffer" $master_name $net $inner $x $y
+      place_buffer "${name}_port_buffer" $master_name $inner $net $x $y
     }
     incr count
   }
