@@ -12,7 +12,7 @@ package xbar_ref_model_pkg;
   localparam int CREDIT_TO_OCCUPANCY = 3;           // dequeue counts from the cycle after the grant
   localparam int NLB_WINDOW = 8;
   localparam int SERIALIZER_TO_BEAT0 = 1;           // L is taken in the cycle the serializer takes the cell
-  localparam int LFSR_OFFSETS = 16;                 // start of the LFSR after the release, not given exactly
+  localparam int LFSR_STEPS_AT_READY = 2;           // steps taken in the first cycle with egr_ready high
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
   localparam int MAX_LAG = 10;
   localparam int HISTORY = 64;
@@ -20,6 +20,7 @@ package xbar_ref_model_pkg;
   localparam int EGRESS_CREDIT_MAX = (1 << EGRESS_CREDIT_BITS) - 1;
   localparam int RING_NODES = 1 + SLICES;
   localparam int RING_LATENCY = 2 * RING_NODES + 1;  // five nodes and six repeaters
+  localparam int COPY_WINDOW = 32;                   // ring cycles from the data flit at its node to the core copy
 
   // CONFIGURATION FIELDS
   localparam int FIELD_TEL_FORCE = 0;
@@ -177,6 +178,10 @@ package xbar_ref_model_pkg;
       items.push_back(value);
     endfunction
 
+    function void push_front(int value);
+      items.push_front(value);
+    endfunction
+
     function int pop();
       return items.pop_front();
     endfunction
@@ -217,6 +222,14 @@ package xbar_ref_model_pkg;
       end
     endfunction
 
+    // A ring reset loses the writes still on their way to their nodes
+    function void drop_after(longint cycle);
+      while (times.size() > 1 && times[times.size() - 1] > cycle) begin
+        void'(times.pop_back());
+        void'(values.pop_back());
+      end
+    endfunction
+
     function void possible(longint from, longint through, longint window, ref int result[$]);
       int base;
       result.delete();
@@ -247,9 +260,11 @@ package xbar_ref_model_pkg;
   class config_history;
     field_history fields[FIELDS];
     longint window;
+    longint ring_length;
 
-    function new(longint transfer_window);
-      window = transfer_window;
+    function new(longint ring_cycle_length);
+      ring_length = ring_cycle_length;
+      window = (COPY_WINDOW + 1) * ring_length;
       for (int field = 0; field < FIELDS; field++) begin
         fields[field] = new;
         fields[field].times.push_back(0);
@@ -263,6 +278,17 @@ package xbar_ref_model_pkg;
 
     function void possible(int field, longint from, longint through, ref int values[$]);
       fields[field].possible(from, through, window, values);
+    endfunction
+
+    function void drop_after(longint cycle);
+      for (int field = 0; field < FIELDS; field++) begin
+        fields[field].drop_after(cycle);
+      end
+    endfunction
+
+    // Core cycles from a flit entering ring_in to its arrival at a node
+    function longint reach(int node);
+      return (2 * node + 1) * ring_length;
     endfunction
   endclass
 
@@ -365,7 +391,7 @@ package xbar_ref_model_pkg;
             registers[node][address] = word & register_mask(node, address);
             writes++;
             if (field >= 0) begin
-              settings.add(field, core_cycle, int'(registers[node][address]));
+              settings.add(field, core_cycle + settings.reach(node), int'(registers[node][address]));
             end
           end
         end
@@ -422,10 +448,9 @@ package xbar_ref_model_pkg;
     bit egress_epoch;
     longint egress_epoch_start;
 
-    // LFSR sequence and the start offsets still consistent with each slice's marks
+    // LFSR sequence and the cycle of its seed
     logic [15:0] lfsr_sequence[65535];
     longint lfsr_start;
-    bit [LFSR_OFFSETS-1:0] lfsr_alive[SLICES];
     int ecn_exact;
 
     // statistics
@@ -544,9 +569,6 @@ package xbar_ref_model_pkg;
 
     function void core_reset_release(longint now);
       lfsr_start = now;
-      for (int s = 0; s < SLICES; s++) begin
-        lfsr_alive[s] = '1;
-      end
     endfunction
 
     // The second edge after the reset falls may still carry one beat. A cell whose last beat it is
@@ -571,6 +593,7 @@ package xbar_ref_model_pkg;
     function void egress_ready_rise(longint now);
       egress_epoch = 1;
       egress_epoch_start = now;
+      lfsr_start = now - LFSR_STEPS_AT_READY;
       for (int j = 0; j < PORTS; j++) begin
         egress_credit[j] = 0;
         egress_near_full[j] = 0;
@@ -1083,41 +1106,21 @@ package xbar_ref_model_pkg;
       end
     endfunction
 
-    // The mark must follow the LFSR at one start offset per slice
+    // The mark follows the slice's LFSR, seeded until two cycles before egr_ready rose
     function void check_mark(int output_port, xbar_cell entry, bit marked, int ncb, int minimum, int slope, longint taken);
-      int slice;
-      bit [LFSR_OFFSETS-1:0] alive;
-      slice = slice_of(output_port);
-      alive = lfsr_alive[slice];
-      for (int offset = 0; offset < LFSR_OFFSETS; offset++) begin
-        longint steps;
-        logic [15:0] lfsr;
-        bit predicted;
-        steps = taken - lfsr_start - offset;
-        lfsr = (steps <= 0) ? LFSR_SEED : lfsr_sequence[int'(steps % 65535)];
-        predicted = ncb > minimum && (ncb - minimum) * slope > int'(lfsr);
-        if (predicted != marked) alive[offset] = 0;
-      end
+      longint steps;
+      logic [15:0] lfsr;
+      bit predicted;
+      steps = taken - lfsr_start;
+      lfsr = (steps <= 0) ? LFSR_SEED : lfsr_sequence[int'(steps % 65535)];
+      predicted = ncb > minimum && (ncb - minimum) * slope > int'(lfsr);
       ecn_exact++;
       ecn_cells[output_port]++;
       if (marked) ecn_marked[output_port]++;
-      if (alive == 0 && lfsr_alive[slice] != 0) begin
-        bench_log::error($sformatf("output %0d %s the cell of input %0d (id %08h, NCB %0d, ECN_MIN %0d, ECN_SLOPE %0d), which no LFSR start offset of slice %0d allows",
-                                   output_port, marked ? "marked" : "did not mark", entry.source, entry.id, ncb, minimum, slope, slice));
-      end
-      lfsr_alive[slice] = alive;
-    endfunction
-
-    function void lfsr_summary();
-      for (int s = 0; s < SLICES; s++) begin
-        int first;
-        first = -1;
-        for (int offset = LFSR_OFFSETS - 1; offset >= 0; offset--) begin
-          if (lfsr_alive[s][offset]) first = offset;
-        end
-        if (first >= 0 && $countones(lfsr_alive[s]) == 1) begin
-          bench_log::note($sformatf("ECN marks of slice %0d follow the LFSR from %0d cycles after the last release", s, first));
-        end
+      if (predicted != marked) begin
+        bench_log::error($sformatf("output %0d %s the cell of input %0d (id %08h, NCB %0d, ECN_MIN %0d, ECN_SLOPE %0d), the LFSR of slice %0d read %04h",
+                                   output_port, marked ? "marked" : "did not mark", entry.source, entry.id, ncb, minimum, slope,
+                                   slice_of(output_port), lfsr));
       end
     endfunction
 

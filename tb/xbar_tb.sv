@@ -102,6 +102,8 @@ module xbar_tb;
   int                   garbage_cells;
   bit                   first_beat_taken;
   longint               first_beat_cycle;
+  bit                   ready_burst;    // every input sends a plain cell in the first frame of ing_ready
+  bit                   burst_mode;     // every input sends to output (frame mod 16)
 
   // EGRESS DOWNSTREAM
   int capacity[PORTS];
@@ -116,6 +118,7 @@ module xbar_tb;
   int beat0_count[PORTS];
   int cut_cells;
   bit egress_noise;
+  bit credit_bursts;                  // credits may come in consecutive cycles
 
   // CONFIGURATION RING
   logic [16:0] ring_send[$];
@@ -125,6 +128,17 @@ module xbar_tb;
   bit          ring_noise;
   int          ring_resets;
   int          ring_flits_checked;
+
+  // BYPASS TRIALS
+  bit     trial_active;
+  int     trial_output;
+  int     trial_input;
+  int     trial_countdown;
+  longint trial_head_pulse;
+  int     bypass_hits[4];
+
+  // CHECKPOINT DEQUEUES
+  int     checkpoint_hits;
 
   // TIMESTAMP WORD COINCIDENCES (R1)
   int enqueue_count[PORTS][PORTS];
@@ -171,7 +185,6 @@ module xbar_tb;
     int cells;
     int marked;
     plane.final_occupancy_check();
-    plane.lfsr_summary();
     plane.ecn_summary(cells, marked);
     $display("SUMMARY test=%s seed=%0d cycles=%0d sent=%0d accepted=%0d delivered=%0d cut=%0d garbage=%0d core_resets=%0d ring_resets=%0d",
              test_name, seed, cycle, cells_sent, plane.accepted, plane.delivered, cut_cells, garbage_cells, core_resets, ring_resets);
@@ -278,6 +291,8 @@ module xbar_tb;
         end
       end
     end
+    trial_step(credit_sample);
+    checkpoint_step(credit_sample);
     plane.credit_step(cycle, phase, credit_sample);
     plane.occupancy_step(cycle, credit_sample, ing_row_occ, ing_col_occ, outputs_valid);
     plane.idle_step(cycle, phase, credit_sample);
@@ -319,7 +334,7 @@ module xbar_tb;
         end
       end
       counted_pulses[j] = 0;
-      if (egr_ready_up && pending[j] > 0 && !pulsed_last[j]) begin
+      if (egr_ready_up && pending[j] > 0 && (!pulsed_last[j] || (credit_bursts && rng.chance(500)))) begin
         counted_pulses[j] = 1;
         pending[j]--;
         pulses_epoch[j]++;
@@ -353,11 +368,14 @@ module xbar_tb;
       end else if (phase == i % 4) begin
         if (ing_ready_up && !core_reset_active && ing_ready === 1'b1) begin
           int dest;
-          dest = choose_dest(i);
+          bit first_frame;
+          first_frame = ready_burst && cycle < ing_ready_rise_cycle + 4;
+          dest = first_frame ? first_frame_dest(i) : choose_dest(i);
           valid_bit = 1'b0;
           if (dest >= 0) begin
             xbar_cell entry;
             entry = make_cell(i, dest);
+            if (first_frame) entry.data[HDR_TEL] = 1'b0;
             plane.accept(entry);
             note_enqueue(i, dest);
             credits[i][dest]--;
@@ -450,6 +468,11 @@ module xbar_tb;
     if (permutation_mode && credits[i][permutation[i]] > 0) begin
       return permutation[i];
     end
+    if (burst_mode) begin
+      int frame_dest;
+      frame_dest = int'(((time_start + 16'(cycle)) >> 2) % PORTS);
+      return (credits[i][frame_dest] > 0) ? frame_dest : -1;
+    end
     total = 0;
     for (int j = 0; j < PORTS; j++) begin
       if (credits[i][j] > 0) total += weight[i][j];
@@ -463,6 +486,15 @@ module xbar_tb;
         if (pick < weight[i][j]) return j;
         pick -= weight[i][j];
       end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_frame_dest(int i);
+    for (int n = 0; n < PORTS; n++) begin
+      int dest;
+      dest = (i + n) % PORTS;
+      if (credits[i][dest] > 0 && weight[i][dest] > 0) return dest;
     end
     return -1;
   endfunction
@@ -507,6 +539,42 @@ module xbar_tb;
       if (plane.queue[i][other].size() > 0 && plane.queue[i][other].back().arrival == cycle - 11
           && (enqueue_count[i][other] - 1) % XPOINT_DEPTH == slot_read && plane.queue[i][j].size() > 1) begin
         same_word_events++;
+      end
+    end
+  endfunction
+
+  // BYPASS TRIAL WATCH
+  // The new cell of the trial input is sent when the backlog ahead of its head is down to two cells,
+  // so that it reaches the queue a fixed number of cycles after the head's stage B
+  function automatic void trial_step(logic [PORTS*PORTS-1:0] credit);
+    if (!trial_active) return;
+    for (int i = 0; i < PORTS; i++) begin
+      if (!credit[PORTS * i + trial_output]) continue;
+      if (i == trial_input) begin
+        if (trial_head_pulse < 0) trial_head_pulse = cycle;
+      end else if (trial_countdown > 0) begin
+        trial_countdown--;
+        if (trial_countdown == 0) directed[trial_input].push(trial_output);
+      end
+    end
+  endfunction
+
+  // CHECKPOINT WATCH
+  // A grant whose stage B falls in a checkpoint cycle, of a queue that held cells at the previous
+  // checkpoint and has a fresh cell behind them
+  function automatic void checkpoint_step(logic [PORTS*PORTS-1:0] credit);
+    logic [15:0] stage_b_time;
+    stage_b_time = time_start + 16'(cycle - GRANT_TO_CREDIT);
+    if (stage_b_time[STALE_SHIFT-1:0] != '1) return;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int j = 0; j < PORTS; j++) begin
+        if (credit[PORTS * i + j] && plane.queue[i][j].size() > 1
+            && plane.queue[i][j].front().arrival < cycle - GRANT_TO_CREDIT - STALE_AGE
+            && plane.queue[i][j].back().arrival > cycle - STALE_AGE / 2) begin
+          checkpoint_hits++;
+          bench_log::note($sformatf("output %0d dequeued input %0d in a checkpoint cycle with %0d cells queued",
+                                    j, i, plane.queue[i][j].size()));
+        end
       end
     end
   endfunction
@@ -648,6 +716,7 @@ module xbar_tb;
     ring_reset_cycle = ring_cycle;
     ring_resets++;
     ring.reset_nodes();
+    settings.drop_after(cycle + settings.ring_length);
     ring_expect.delete();
     repeat (length) @(ring_tick);
     if (request_after) begin
@@ -810,6 +879,8 @@ module xbar_tb;
     end
   endtask
 
+  // Random traffic with every data beat checked also covers the output-loop model's case of a bank
+  // read one cycle after the grant.
   task automatic test_random();
     traffic(600);
     tel_rate = 300;
@@ -817,6 +888,7 @@ module xbar_tb;
     ce_rate = 50;
     ingress_noise = 1;
     egress_noise = 1;
+    credit_bursts = 1;
     downstream(8, 800);
     // The plane saturates its counter at 63 below a downstream of 70 slots
     for (int j = 0; j < PORTS; j++) begin
@@ -833,8 +905,15 @@ module xbar_tb;
       ring_write(3, 8'h10 + o, 20);
       ring_write(3, 8'h20 + o, 255);
     end
-    for (int n = 0; n < 5; n++) begin
-      random_phase(1800);
+    // Every queue holds cells at the first checkpoint cycle (the start time is set for this run), and
+    // ten phases take the run past the second, so the checkpoint counts of every queue are used
+    traffic(1000);
+    for (int j = 0; j < PORTS; j++) begin
+      stalled[j] = 1;
+    end
+    run_until(720);
+    for (int n = 0; n < 10; n++) begin
+      random_phase(1750);
     end
     drain_all(4000);
   endtask
@@ -846,6 +925,7 @@ module xbar_tb;
     ect_rate = 300;
     ingress_noise = 1;
     egress_noise = 1;
+    ready_burst = 1;
     downstream(6, 700);
     exclude_output(5);
     capacity[7] = 4;
@@ -857,7 +937,10 @@ module xbar_tb;
     send_cells(3, 5, XPOINT_DEPTH + 2);
     run(800);
 
-    // output 7 full, output 3 two beats into a cell
+    // Output 7 full, output 3 two beats into a cell. This is the credit-protocol model's case of egress
+    // counters that restart full: after egr_ready rises, output 7 must send nothing until its downstream
+    // returns credits. Every input sends a plain cell in the first cycles of ing_ready, which must
+    // already be marked as TEL_FORCE says (the model's case of ing_ready before the first capture).
     waited = 0;
     while (!(egr_valid[3] === 1'b1 && egress_beat[3] == 2) && waited < 400) begin
       @(core_tick);
@@ -879,7 +962,9 @@ module xbar_tb;
     stalled[7] = 0;
     run(300);
 
-    // queue (3, 5) holds cells behind an idle output when the reset falls
+    // Queue (3, 5) holds cells behind an idle output when the reset falls. This is the credit-protocol
+    // model's case of a queue that keeps a cell through a core reset: no departure, credit pulse or
+    // egress cell may follow for it, and the occupancy outputs read zero.
     stalled[5] = 1;
     send_cells(3, 5, XPOINT_DEPTH - 2);
     run(300);
@@ -965,6 +1050,10 @@ module xbar_tb;
     drain_all(3000);
   endtask
 
+  // The first part is the output-loop model's case of a timestamp word written on the rising edge for
+  // another queue of the same input: input i's new cell for another output of the slice is written into
+  // the slot of o's new head in the cycle of its timestamp read. The bypass trials at the end cover the
+  // same-queue case and the model's case of a queue with no bypass.
   task automatic test_r1();
     int sources[4] = '{1, 6, 11, 12};
     int readers[4];
@@ -1008,6 +1097,9 @@ module xbar_tb;
     end
     run(5000);
     bench_log::note($sformatf("%0d grants read a timestamp word that the same input wrote in that cycle (slots counted from reset)", same_word_events));
+    if (same_word_events == 0) begin
+      bench_log::error("no grant read a timestamp word in the cycle its input wrote it for another output");
+    end
     drain_all(3000);
 
     // Input i sends every frame to an output whose grant phase is its own enqueue phase, so each
@@ -1025,6 +1117,72 @@ module xbar_tb;
       run(120);
     end
     drain_all(1000);
+
+    // Bypass trials on every output, with the new cell written in the head's stage B cycle (one-cell queue
+    // dequeued and enqueued at once), in its timestamp read cycle (the same-queue timestamp case), in
+    // the head-age load cycle just before stage A (empty-queue bypass) and in stage A itself
+    traffic(0);
+    downstream(16, 1000);
+    run(100);
+    for (int k = 0; k < 4; k++) begin
+      bypass_hits[k] = 0;
+    end
+    for (int j = 0; j < PORTS; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        bypass_trial(j, k);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      bench_log::note($sformatf("bypass trials with the new cell %0d cycles after the stage B of the head: %0d of %0d met",
+                                k, bypass_hits[k], PORTS));
+      if (bypass_hits[k] < PORTS / 2) begin
+        bench_log::error($sformatf("only %0d bypass trials at offset %0d met the head's grant", bypass_hits[k], k));
+      end
+    end
+    drain_all(1000);
+  endtask
+
+  // Eight backlog cells from four inputs, then head X of input a, an older competitor Z of input b,
+  // and the new cell Y of input a. Y reaches its queue k cycles after the stage B that grants X, so it
+  // enters an empty queue (or one being emptied) and its age comes from the bus. Z must leave first,
+  // and the sojourn of Y is exact.
+  task automatic bypass_trial(int j, int k);
+    int a;
+    int b;
+    int waited;
+    longint new_arrival;
+    a = 4 * ((j + k) % 4) + (slice_output(j) + 3 + k) % 4;
+    b = (a + 5) % PORTS;
+    trial_output = j;
+    trial_input = a;
+    trial_countdown = 6;
+    trial_head_pulse = -1;
+    trial_active = 1;
+    for (int m = 0; m < 4; m++) begin
+      send_cells((a + 2 + 4 * m) % PORTS, j, 2);
+    end
+    run(12);
+    send_cells(a, j, 1);
+    run(8);
+    send_cells(b, j, 1);
+    waited = 0;
+    while ((trial_countdown > 0 || directed[a].size() > 0) && waited < 200) begin
+      @(core_tick);
+      waited++;
+    end
+    new_arrival = (plane.queue[a][j].size() > 0) ? plane.queue[a][j].back().arrival : -1;
+    while (trial_head_pulse < 0 && waited < 200) begin
+      @(core_tick);
+      waited++;
+    end
+    trial_active = 0;
+    if (waited >= 200) begin
+      bench_log::error($sformatf("bypass trial on output %0d did not finish", j));
+    end
+    if (new_arrival == trial_head_pulse - ELIGIBLE_AFTER - 3 + k) begin
+      bypass_hits[k]++;
+    end
+    run(40);
   endtask
 
   task automatic test_r2();
@@ -1082,6 +1240,9 @@ module xbar_tb;
     send_cells(6, 9, XPOINT_DEPTH + 1);
     run(400);
     stall_start = cycle;
+    fork
+      checkpoint_release(stall_start + STALE_AGE + 100);
+    join_none
 
     // cells of middle ages for output 9, fresh cells shortly before each stall ends
     run_until(stall_start + 30000);
@@ -1103,6 +1264,9 @@ module xbar_tb;
     run(600);
     check_stale_order(2, first_two, '{12});
     check_stale_order(9, first_nine, '{13});
+    if (checkpoint_hits == 0) begin
+      bench_log::error("no queue with cells from before the previous checkpoint was dequeued in a checkpoint cycle");
+    end
 
     // a fresh cell behind the stale ones in every queue
     for (int i = 0; i < PORTS; i++) begin
@@ -1129,6 +1293,39 @@ module xbar_tb;
       run(60);
     end
     drain_all(3000);
+  endtask
+
+  // Dequeue in a checkpoint cycle (T mod 2^14 = 2^14 - 1). Outputs 0 and 3 are output 0 of their slices,
+  // whose stage B falls in phase 3 like every checkpoint cycle. Their queues hold three cells from before
+  // the previous checkpoint, and a fresh cell is put behind them. The outputs start granting shortly before
+  // the checkpoint, so one dequeue falls on it while the queue's older count is 0 to 2 after it. The fresh
+  // cells must then leave after every stale one, with exact sojourns.
+  task automatic checkpoint_release(longint after);
+    int early_outputs[3] = '{4, 8, 13};
+    longint target;
+    target = after;
+    while (((time_start + 16'(target)) & 16'(STALE_AGE - 1)) != 16'(STALE_AGE - 1)) target++;
+    run_until(target - 3000);
+    // ahead of the cells that wait for credits of the stalled outputs 2 and 9
+    for (int i = 0; i < PORTS; i++) begin
+      directed[i].push_front(0);
+      directed[i].push_front(3);
+    end
+
+    // Outputs 4, 8 and 13 (one of each other slice output) release their stale cells one at a time before
+    // the checkpoint, while only the test at load and the scan mark a head stale. The NLB of the inputs
+    // then change slowly, so the order of the stale heads is checked for most pairs. Outputs 11, 14 and 15
+    // wait to the end, when the stamps have wrapped and only the checkpoint counts mark the heads.
+    foreach (early_outputs[n]) begin
+      run_until(target - 1300 + 200 * n);
+      stalled[early_outputs[n]] = 0;
+      grow_downstream(early_outputs[n], XPOINT_DEPTH);
+    end
+    run_until(target - 40);
+    stalled[0] = 0;
+    stalled[3] = 0;
+    grow_downstream(0, XPOINT_DEPTH);
+    grow_downstream(3, XPOINT_DEPTH);
   endtask
 
   // The stale head that must go first has the largest NLB, then the lowest input number
@@ -1200,11 +1397,14 @@ module xbar_tb;
     traffic(1000);
     tel_rate = 300;
     ect_rate = 600;
+    ready_burst = 1;
     downstream(8, 300);
     bring_up();
     run(400);
 
-    // odd writes, then a core reset
+    // Odd writes, then a core reset long after the last transfer completed, with no write after it. This
+    // is the credit-protocol model's deadlock case: ing_ready must rise again and the core must use the
+    // ring's values from its first cells on (the first frame is all plain cells).
     ring_write(0, 8'h00, 16'h1234);
     ring_write(0, 8'h00, 16'h0000);
     ring_write(0, 8'h00, 16'hF0F0);
@@ -1258,8 +1458,10 @@ module xbar_tb;
     wait_ready();
     run(900);
 
-    // minimum-length resets of each domain next to a transfer, at several distances from the write
-    for (int offset = 0; offset < 6; offset++) begin
+    // Minimum-length core reset while a transfer is under way and just after it has completed (the core
+    // captured and the ring saw the acknowledge). After the release the core must use the ring's values:
+    // TEL_FORCE on the plain cells of the first frame, TEL_EN on their rewrite, and a ring read-back.
+    for (int offset = 0; offset < 16; offset += (offset < 6) ? 1 : 2) begin
       ring_write(0, 8'h00, 16'h1111 * (offset + 1));
       ring_write(1 + offset % SLICES, 8'h00, (offset % 2 == 0) ? 16'h0001 : 16'h0003);
       ring_sent();
@@ -1267,16 +1469,42 @@ module xbar_tb;
       @(core_tick);
       core_reset(CORE_RESET_MIN);
       wait_ready();
+      ring_read(0, 8'h00);
+      ring_read(1 + offset % SLICES, 8'h00);
       run(int'(settings.window) + 100);
     end
+
+    // Minimum-length ring reset just after a write started its transfer: after the release the core
+    // must use the reset values, and the registers read back as reset
     for (int offset = 0; offset < 4; offset++) begin
       ring_write(0, 8'h00, 16'h0F0F << offset);
       ring_write(1 + offset % SLICES, 8'h00, 16'h0001);
       ring_sent();
       repeat (2 * offset) @(ring_tick);
       ring_reset(RING_RESET_MIN, 0);
+      ring_read(0, 8'h00);
+      ring_read(1 + offset % SLICES, 8'h00);
       run(int'(settings.window) + 100);
     end
+
+    // ECN with the occupancy changing between frames. Every input sends to output (frame mod 16), so
+    // each output takes sixteen cells in one frame and then drains one a frame. Every cell is ECT and
+    // the LFSR start is exact, so a mark decided on the occupancy of a neighbouring frame shows.
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(1 + s, 8'h00, 16'h0003);
+      for (int o = 0; o < SLICE_OUTPUTS; o++) begin
+        ring_write(1 + s, 8'h10 + o, 0);
+        ring_write(1 + s, 8'h20 + o, 255);
+      end
+    end
+    settle_config();
+    drain_all(3000);
+    traffic(1000);
+    downstream(8, 1000);
+    ect_rate = 1000;
+    burst_mode = 1;
+    run(3000);
+    burst_mode = 0;
     drain_all(3000);
   endtask
 
@@ -1349,7 +1577,7 @@ module xbar_tb;
 
     bench_log::clear();
     rng = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name.getc(0)));
-    settings = new(longint'(32.0 * RING_PERIOD_NS / period_ns));
+    settings = new(longint'(RING_PERIOD_NS / period_ns));
     ring = new(settings);
     plane = new(settings);
     cycle = 0;
@@ -1369,6 +1597,11 @@ module xbar_tb;
     ce_rate = 0;
     ingress_noise = 0;
     egress_noise = 0;
+    credit_bursts = 0;
+    ready_burst = 0;
+    burst_mode = 0;
+    trial_active = 0;
+    checkpoint_hits = 0;
     cells_sent = 0;
     garbage_cells = 0;
     first_beat_taken = 0;
@@ -1425,11 +1658,15 @@ module xbar_tb;
       "workload":   cycle_limit = 6000;
       "r2":         cycle_limit = 79000;
       "r5":         cycle_limit = 30000;
+      "random":     cycle_limit = 26000;
       default:      cycle_limit = 20000;
     endcase
     // r5 lasts more than one checkpoint epoch: start it so that two checkpoint cycles fall in its saturated traffic
     if (test_name == "r5") begin
       time_start = 16'(3 * (1 << STALE_SHIFT) - 1 - 600);
+    end
+    if (test_name == "random") begin
+      time_start = 16'((seed % 4) * (1 << STALE_SHIFT) - 1 - 700);
     end
     begin
       int start_value;
