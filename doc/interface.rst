@@ -110,7 +110,7 @@ Beat 0 carries the header of the specification (DEST in bits [3:0], ECT in bit 4
 Cells out
 ---------
 
-Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. Every cycle in which ``egr_credit[j]`` is high adds one credit, so two high cycles in a row are two credits. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
+Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. A credit that arrives in cycle e can serve the stage B of cycle e + 3 at the earliest, so the cell's beat 0 leaves in cycle e + 10 or later. Every cycle in which ``egr_credit[j]`` is high adds one credit, so two high cycles in a row are two credits. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
 
 Cells of one crosspoint leave in the order in which they arrived. Among the heads of output j's 16 queues, the plane sends the stale one, else the one with the oldest enqueue time, else the one whose input has the largest NLB, else the one with the lowest input number. A head counts as stale once it is 2^14 cycles old or more. The ages and NLB are those the arbiter saw up to four cycles before the grant, so the order among cells that arrive within a few cycles of each other is free.
 
@@ -122,7 +122,7 @@ The header of a cell leaves unchanged except:
 Credits and occupancy out
 -------------------------
 
-``ing_credit[16i+j]`` pulses exactly once for every cell of crosspoint (i, j) that leaves its queue. ``ing_row_occ`` and ``ing_col_occ`` show the queue occupancies, some cycles late. After a core reset both read zero and ``ing_credit`` stays low until ``ing_ready`` rises.
+``ing_credit[16i+j]`` pulses exactly once for every cell of crosspoint (i, j) that leaves its queue. ``ing_row_occ`` and ``ing_col_occ`` show the queue occupancies three cycles late. A cell counts from cycle c0 + 12, with c0 the cycle of its beat 0 on ``ing_data``, and stops counting in the cycle of its ``ing_credit`` pulse. After a core reset both read zero and ``ing_credit`` stays low until ``ing_ready`` rises.
 
 Configuration ring
 ------------------
