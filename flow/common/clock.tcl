@@ -24,7 +24,7 @@ proc detach_macro_clocks {inverter_master} {
       if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
         lappend old_inverters [$driver getInst]
         set box [$iterm getBBox]
-        set name "[string map {\\ ""} [$inst getName]]_clock_inverter"
+        set name "[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_clock_inverter"
         set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_master] $name]
         set inverted [odb::dbNet_create $block "${name}_out"]
         $iterm disconnect
@@ -147,7 +147,9 @@ proc hang_on_register_tree {pins advance buffer_master} {
       continue
     }
     set source [tree_net_above $best [dict get $advance $pin_name]]
-    set name "[string map {\\ ""} [$inst getName]]_${pin_name}_buffer"
+    # Plain characters only: a bracket in a new name is written unescaped and no longer matches
+    # the parasitics that sign-off extracts.
+    set name "[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_${pin_name}_buffer"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
     set net [odb::dbNet_create $block "${name}_out"]
     $net setSigType CLOCK
