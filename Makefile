@@ -218,6 +218,16 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/place.odb flow/common/picture.tcl
 	rm $(@D)/$*.large.png
 	@ls -l $@
 
+# SIGN-OFF
+# Every level to GDS, the partitions' views first, then the sign-off of each level one at a time
+# and the own checks. Every step runs, and the target fails if any of them did.
+.PHONY: signoff
+signoff: gds-slice gds-ingress views-slice views-ingress gds-xbar
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory check-reset-x check-scan check-targets check-flat || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci-flow ci-flow-faults ci-equiv ci-early
 check_placed = CHECK_LEVEL=slice CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) $(PNR_RUN) scripts/check_placed.tcl

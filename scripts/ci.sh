@@ -41,7 +41,9 @@ step flow-slice make ci-flow
 step flow-faults make ci-flow-faults
 step equivalence make ci-equiv
 step early make ci-early
-step floorplan make check-floorplan
+# The top's placement reads the routed partitions' views, so its floorplan check runs with the
+# sign-off, outside CI.
+step floorplan make check-floorplan-slice check-floorplan-ingress
 step floorplan-faults make check-floorplan-bad
 
 echo "ci: $passed passed, $failed failed"
