@@ -87,4 +87,45 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - not run
      - VDD 1.73%, VSS 2.38% drop
 
+   * - 04 first route
+     - f27eb05
+     - slice
+     - GDS
+     - +15.8 / +744
+     - 0
+     - +5.5 ps FF
+     - 29 at no reserve, allowed
+     - 4,855 router
+     - 6,401, 45.4%
+   * - 04 first route
+     - f27eb05
+     - ingress
+     - GDS, views
+     - +9.3 / +697
+     - 0
+     - +24.2 ps FF
+     - 0 at 25% reserve
+     - 0 router
+     - 4,158, 62.9%
+   * - 04 first route
+     - f27eb05
+     - top
+     - GDS
+     - -339 / +669
+     - -34,402
+     - +7.2 ps FF
+     - 48% of the die over, allowed
+     - 446 router
+     - 9.9% of the free core
+   * - 05 slice sign-off
+     - 1737827
+     - slice
+     - whole sign-off, FAIL
+     - +44.9 (sign-off)
+     - 0
+     - -7.2 ps FF, 113 endpoints
+     - not judged
+     - 405 markers, 404 LVS shorts
+     - 6,264, 45.4%
+
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement.
