@@ -17,56 +17,56 @@ The plan was reviewed once before design work, from the requirements and the pla
      - high
      - Output 1 grants input 1 and reads timestamp word (1, slot 5) in phase 1 while bus 0 writes input 1's new cell for output 0 to slot 5 of queue (1, 0): same word, same edge, undefined read, about once in 256 reads at full load.
      - Timestamp write port on the falling edge of core_clk; a write is seen by the next rising-edge read; the same-queue bypass stays.
-     - Testbench run ``stamp_collision``; the same-edge assertion in our model of the two-port macro; the output-loop model, whose rising-edge variant fails.
-     - open
+     - Testbench run ``r1``; the same-edge assertion in our model of the two-port macro; the output-loop model, whose rising-edge variant fails.
+     - bench run passes; the model passes and its rising-edge variant fails
    * - R2
      - medium
      - Output 9 gets no egress credit for 40,000 or 70,000 cycles. Bare 16-bit stamps make a 40,000-cycle-old head lose to a fresh one, and after 2^16 cycles it looks 4,464 cycles old and reports that sojourn.
      - Age test at every head load, background scan, stale from 2^14, two checkpoint counts per queue moved every 2^14 cycles, stale cells oldest, sojourn saturates.
-     - Testbench run ``stall``: one output stalled 40,000 cycles and another 70,000, two backlogged inputs and a fresh third, grant order and sojourn checked.
-     - open
+     - Testbench run ``r2``: one output stalled 40,000 cycles and another 70,000, two backlogged inputs and a fresh third, grant order and sojourn checked.
+     - bench run passes: stale heads first, 0xFFFF sojourn
    * - R3
      - high
      - Output 7's downstream is full and output 3 has sent two beats when core_rst_n falls. Counters reset to full overrun the downstream; reset to zero they never send again; the half cell is undetectable.
      - ``egr_ready`` output, low in core reset; counters reset to zero; the downstream drops a partial cell when it falls and returns a credit per free slot when it rises.
      - Testbench run ``core_reset``: core reset with a downstream full and a cell half sent, egress beats and credits checked through recovery.
-     - open
+     - bench run passes
    * - R4
      - high
      - Queue (3, 5) holds 10 cells behind a clock gate enabled by enqueue or dequeue. core_rst_n falls in an idle cycle, the gate stays shut, occupancy stays 10 while the ingress pipelines are told 16 credits.
      - Every clock gate's enable includes the synchronized reset; each reset stays low for at least 8 cycles of its clock.
      - Testbench run ``core_reset`` checking every queue empty, every credit full and no phantom departure after release; the four-state reset check.
-     - open
+     - bench run and the four-state reset check pass
    * - R5
      - medium
      - The ring programs ECN thresholds and core_rst_n alone pulses: core copies return to defaults while the ring reads back the programmed values. A toggle synchronizer reloads only after an odd number of writes.
      - Four-phase request and acknowledge handshake; the core requests a reload after its reset and ``ing_ready`` waits for it; after a ring reset alone the defaults are pushed and the core follows.
-     - Testbench run ``config_resets``: each reset alone after an even and an odd number of ring writes, with traffic; the credit-protocol model.
-     - open
+     - Testbench run ``r5``: each reset alone after an even and an odd number of ring writes, with traffic; the credit-protocol model.
+     - bench run passes; the credit model passes
    * - R6
      - high
      - Cores sized from synthesis area land at 55 to 75% against 46%, since routing adds 8 to 24% and the bank inputs need about five hold buffers each.
      - Cores sized from a post-route estimate; bank clock pins on the register tree and falling-edge launch ahead of hold buffers.
      - First placement and clock-tree run of each partition, with measured utilization and hold-buffer count in runs/.
-     - open
+     - slice 3,765 hold buffers after the tree, 45.4% routed; ingress 62.9% routed, open
    * - R7
      - high
      - A slice draws about 2.8 W/mm2, so the top's drop over a slice is 2.3% at best against a 2.0% share.
      - IR limit split 2.5% top and 0.5% partitions; several feed points under each pad; reserved M7 via columns to partition supply pins.
      - Top-only IR run on the first top floorplan; ir at each level in the first full sign-off.
-     - open
+     - top-only 1.73% and 2.38%; partition runs open
    * - R8
      - medium
      - A height of 627 um over a width of 320 um gives about 2.0:1, not 2.2:1, and the stack leaves nothing to tune.
      - Outline from the first placed areas; two columns of two slices rejected; a shortfall over 5% is listed with its cause and never padded.
      - Floorplan record in runs/ with the derived outline and ratio.
-     - open
+     - 1.93:1, a listed miss
    * - R9
      - medium
      - Facing banks put 512 read-data pins in one 12.3 um band, against about 620 escape tracks, before the hold buffers.
      - Pin channels of at least 6 um, one bank of each facing pair mirrored about x, first 2:1 read-mux level in the channel.
      - Slice global-route congestion map and overflow count in runs/ at the first placement.
-     - open
+     - placement probe 23,965 over; 4,855 router violations, open
    * - R10
      - high
      - Found at the first top placement, after the review: with each slice owning four consecutive outputs and the north pins spread evenly, every egress wire ran up to 220 um east-west before climbing 445 um, and the top missed the 0.6-cycle egress budget by 240 ps after repair.
