@@ -58,7 +58,7 @@ var
   data_settled : boolean;
   environment_quiet : boolean;         -- no more writes or resets
 
--- FIFO HELPERS
+-- FIFO FUNCTIONS
 
 procedure push(var fifo : fifo_t; tag : tag_t; limit : 1..FIFO_SIZE);
 begin

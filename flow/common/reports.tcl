@@ -48,7 +48,7 @@ proc append_figure {path_prefix name value} {
   puts [format "%-22s %s" $name $value]
 }
 
-# Mean latency and skew of each clock's registers at each corner, from the sign-off helper that
+# Mean latency and skew of each clock's registers at each corner, from the sign-off SDC procedures that
 # the constraints source.
 proc append_clock_figures {path_prefix clocks} {
   foreach clock $clocks {
