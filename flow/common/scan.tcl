@@ -354,15 +354,18 @@ proc buffer_bare_ports {master_name skip} {
     # The port keeps its own net and name, and the cells move to the inner net. Moved the other
     # way, a net named like the port but apart from it became a second driver of the port in the
     # written netlist, and a loop where the port also fed back inside.
-    set inner [new_net "${name}_inner"]
+    # Plain characters only: a bracket in a new name is written unescaped and no longer matches
+    # the parasitics that sign-off extracts.
+    set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
+    set inner [new_net "${plain}_inner"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inner
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      place_buffer "${name}_port_buffer" $master_name $net $inner $x $y
+      place_buffer "${plain}_port_buffer" $master_name $net $inner $x $y
     } else {
-      place_buffer "${name}_port_buffer" $master_name $inner $net $x $y
+      place_buffer "${plain}_port_buffer" $master_name $inner $net $x $y
     }
     incr count
   }
