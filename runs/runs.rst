@@ -127,5 +127,15 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - not judged
      - 405 markers, 404 LVS shorts
      - 6,264, 45.4%
+   * - 06 ingress sign-off
+     - 7d2c701
+     - ingress
+     - whole sign-off, FAIL
+     - setup and hold pass (sign-off)
+     - 0
+     - passes
+     - not judged
+     - 0 markers, LVS clean
+     - 4,158, 62.9%
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement.
