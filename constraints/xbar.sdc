@@ -70,7 +70,7 @@ set_input_delay {*}$core -min 0 [get_ports time_now*]
 
 # CONFIGURATION RING
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
 set_input_delay {*}$ring -max [port_budget $mode [expr {0.45 * $ring_period}]] $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max [port_budget $mode [expr {0.45 * $ring_period}]] $ring_outputs

@@ -84,6 +84,11 @@ Top ports
      - ring_clk
      - west
      - configuration ring in
+   * - ``ring_in_ready``
+     - out
+     - ring_clk
+     - west
+     - every ring node is out of reset, so a flit offered on ``ring_in`` is taken
    * - ``ring_out_valid``, ``ring_out_data[15:0]``
      - out
      - ring_clk
@@ -127,7 +132,7 @@ Credits and occupancy out
 Configuration ring
 ------------------
 
-The ring carries 16-bit flits with a valid bit. A request is a header flit followed by a data flit, which is the next flit with valid set.
+The ring carries 16-bit flits with a valid bit. A flit enters the plane at a rising edge of ring_clk with both ``ring_in_valid`` and ``ring_in_ready`` high, and the master holds it until then. A request is a header flit followed by a data flit, which is the next flit that enters. ``ring_out`` has no ready, so the ring's far end must take a flit in every cycle with ``ring_out_valid`` high.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +155,7 @@ The ring carries 16-bit flits with a valid bit. A request is a header flit follo
 
 Each node passes a flit on one ring_clk cycle later, and each top repeater adds one more. A node passes a header whose OP is 00 or 11, and its data flit, unchanged. A node that sees OP 01 or 10 with HOP not zero passes it with HOP less one. The node that sees HOP zero serves the request and passes the header with OP 11. For a write it stores the data flit and passes it unchanged. For a read it passes the register's value in place of the data flit. A register that does not exist reads as zero and ignores writes. A request that no node serves leaves the plane with its OP unchanged and HOP less five.
 
-During its ring reset a node ignores ``ring_in`` and drives ``ring_out_valid`` low, and a request in flight is lost. The last top repeater follows the last node by one ring cycle, so ``ring_out_valid`` can still carry one flit in the first ring cycle of a ring reset and is low from the second. During a core reset alone the ring serves requests normally, and the core copies follow once the core reset ends.
+``ring_in_ready`` falls as soon as ``ring_rst_n`` falls, without waiting for a clock edge, and rises at the second rising edge of ring_clk after ``ring_rst_n`` rises, once every node has left its reset. So no flit enters while any node is held in reset, and a flit offered in the first cycle with ``ring_in_ready`` high is served. During its ring reset a node ignores ``ring_in`` and drives ``ring_out_valid`` low, and a request in flight is lost. The master starts again from a header flit after ``ring_in_ready`` has been low. The last top repeater follows the last node by one ring cycle, so ``ring_out_valid`` can still carry one flit in the first ring cycle of a ring reset and is low from the second. During a core reset alone the ring serves requests normally, and the core copies follow once the core reset ends.
 
 Registers
 ---------
@@ -204,9 +209,9 @@ Resets
    * - ``core_rst_n`` rises
      - ``egr_ready`` high within 5 cycles with all egress credit counts at zero; ``ing_ready`` high once every partition has loaded its configuration (within 200 core cycles), with every queue empty; a beat 0 in the first cycle with ``ing_ready`` high is taken
    * - ``ring_rst_n`` falls
-     - ``ring_out_valid`` low; ``ring_in`` ignored; ring registers back to their reset values; the core keeps its copies, ``ing_ready`` and its traffic
+     - ``ring_in_ready`` low at once; ``ring_out_valid`` low; ring registers back to their reset values; the core keeps its copies, ``ing_ready`` and its traffic
    * - ``ring_rst_n`` rises
-     - the core copies take the reset values within about 20 ring cycles; a request in the first cycle after the release is served
+     - ``ring_in_ready`` high from the second rising edge of ring_clk; the core copies take the reset values within about 20 ring cycles; a request whose header enters in the first cycle with ``ring_in_ready`` high is served
 
 Collisions and their outcome
 ----------------------------
@@ -231,7 +236,7 @@ Collisions and their outcome
    * - ring read of a register just written
      - returns the written value
    * - ring request during ring reset, or core reset
-     - lost, or served
+     - not taken while ``ring_in_ready`` is low, and a request half taken when the ring reset falls is lost; served during a core reset
    * - ``ing_valid`` in a beat-0 cycle with ``ing_ready`` low
      - ignored
    * - ``egr_credit`` while ``egr_ready`` is low
@@ -240,7 +245,7 @@ Collisions and their outcome
 Partition ports
 ---------------
 
-The partitions use these prefixes: ``bus_`` (cell buses), ``dep_`` (departure reports), ``row_part_`` and ``row_total_`` (row occupancy), ``col_occ_`` (column occupancy), ``egr_`` (slice outputs and credits), ``ing_`` (outer pins of the ingress partition), ``time_``, ``ring_in_``, ``ring_out_`` and ``scan_``. A bus is 277 bits: 256 data, valid, destination (4) and enqueue time (16). Each partition has ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``time_now[15:0]`` (the top's registered copy, one cycle late), the ring ports, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
+The partitions use these prefixes: ``bus_`` (cell buses), ``dep_`` (departure reports), ``row_part_`` and ``row_total_`` (row occupancy), ``col_occ_`` (column occupancy), ``egr_`` (slice outputs and credits), ``ing_`` (outer pins of the ingress partition), ``time_``, ``ring_in_``, ``ring_out_`` and ``scan_``. A bus is 277 bits: 256 data, valid, destination (4) and enqueue time (16). Each partition has ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``time_now[15:0]`` (the top's registered copy, one cycle late), the ring ports, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. A partition's ``ring_in_ready`` is high while its own ring node is out of reset, and the top ANDs the five into the plane's ``ring_in_ready``.
 
 ``xbar_ingress``:
 

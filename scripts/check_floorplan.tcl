@@ -439,7 +439,7 @@ if {$level eq "xbar"} {
 }
 
 # SIDES OF THE COMMON PORTS
-foreach name {core_clk core_rst_n ring_clk ring_rst_n ring_in_valid scan_en} {
+foreach name {core_clk core_rst_n ring_clk ring_rst_n ring_in_valid ring_in_ready scan_en} {
   check_pin_group west west [list $name] 0 $die_high_y
 }
 check_pin_group west west [bus_bits time_now 15] 0 $die_high_y

@@ -49,7 +49,7 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 set pins {core_clk core_rst_n ring_clk ring_rst_n}
-lappend pins {*}[bus_bits time_now 15] ring_in_valid {*}[bus_bits ring_in_data 15]
+lappend pins {*}[bus_bits time_now 15] ring_in_valid {*}[bus_bits ring_in_data 15] ring_in_ready
 lappend pins scan_en {*}[bus_bits scan_in 3] {*}[bus_bits scan_out 3]
 place_edge_pins west $pin_layer_horizontal 1.0 [expr {$die_height - 1.0}] $pins
 place_edge_pins east $pin_layer_horizontal 1.0 [expr {$die_height - 1.0}] \

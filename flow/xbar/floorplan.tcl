@@ -87,7 +87,7 @@ for {set i 0} {$i < 16} {incr i} {
 # West pins sit at the middle channel, so the clocks and time reach every partition from
 # the middle of the stack. Ring out leaves at the height of slice 3's east pins.
 set pins {core_clk core_rst_n ring_clk ring_rst_n}
-lappend pins {*}[bus_bits time_now 15] ring_in_valid {*}[bus_bits ring_in_data 15]
+lappend pins {*}[bus_bits time_now 15] ring_in_valid {*}[bus_bits ring_in_data 15] ring_in_ready
 lappend pins scan_en {*}[bus_bits scan_in 3] {*}[bus_bits scan_out 3]
 set channel_low [expr {[slice_origin_y 1] + $slice_height}]
 place_edge_pins west $pin_layer_horizontal [expr {$channel_low + 1}] [expr {$channel_low + $channel_height - 1}] $pins

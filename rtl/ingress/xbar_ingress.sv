@@ -33,6 +33,7 @@ module xbar_ingress
   // CONFIGURATION RING
   input  logic                         ring_in_valid,
   input  logic [RING_BITS-1:0]         ring_in_data,
+  output logic                         ring_in_ready,
   output logic                         ring_out_valid,
   output logic [RING_BITS-1:0]         ring_out_data,
 
@@ -57,6 +58,9 @@ module xbar_ingress
     .rst_n (ring_rst_n),
     .rst   (ring_rst)
   );
+
+  // The ring node takes a word in every cycle after its synchronized reset has fallen.
+  assign ring_in_ready = !ring_rst;
 
   // LOCAL TIME
   // time_now arrives one cycle late and passes one more register, so the register adds 2.

@@ -26,6 +26,7 @@ module xbar
   // CONFIGURATION RING
   input  logic                         ring_in_valid,
   input  logic [RING_BITS-1:0]         ring_in_data,
+  output logic                         ring_in_ready,
   output logic                         ring_out_valid,
   output logic [RING_BITS-1:0]         ring_out_data,
 
@@ -52,9 +53,15 @@ module xbar
   logic                 node_out_valid [SLICES+1];
   logic [RING_BITS-1:0] node_out_data  [SLICES+1];
 
+  // A word enters only when every node has left its ring reset, so none is lost to a node
+  // that is still held.
+  logic node_ready [SLICES+1];
+
+  assign ring_in_ready = node_ready[0] && node_ready[1] && node_ready[2] && node_ready[3] && node_ready[4];
+
   xbar_ring_repeater u_ring_repeater0 (
     .clk            (ring_clk),
-    .ring_in_valid  (ring_in_valid),
+    .ring_in_valid  (ring_in_valid && ring_in_ready),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (node_in_valid[0]),
     .ring_out_data  (node_in_data[0])
@@ -140,6 +147,7 @@ module xbar
     .col_occ_count  (col_occ_count),
     .ring_in_valid  (node_in_valid[0]),
     .ring_in_data   (node_in_data[0]),
+    .ring_in_ready  (node_ready[0]),
     .ring_out_valid (node_out_valid[0]),
     .ring_out_data  (node_out_data[0]),
     .scan_en        (scan_en),
@@ -223,6 +231,7 @@ module xbar
     .egr_ready      (slice_egr_ready[0]),
     .ring_in_valid  (node_in_valid[1]),
     .ring_in_data   (node_in_data[1]),
+    .ring_in_ready  (node_ready[1]),
     .ring_out_valid (node_out_valid[1]),
     .ring_out_data  (node_out_data[1]),
     .scan_en        (scan_en),
@@ -252,6 +261,7 @@ module xbar
     .egr_ready      (slice_egr_ready[1]),
     .ring_in_valid  (node_in_valid[2]),
     .ring_in_data   (node_in_data[2]),
+    .ring_in_ready  (node_ready[2]),
     .ring_out_valid (node_out_valid[2]),
     .ring_out_data  (node_out_data[2]),
     .scan_en        (scan_en),
@@ -281,6 +291,7 @@ module xbar
     .egr_ready      (slice_egr_ready[2]),
     .ring_in_valid  (node_in_valid[3]),
     .ring_in_data   (node_in_data[3]),
+    .ring_in_ready  (node_ready[3]),
     .ring_out_valid (node_out_valid[3]),
     .ring_out_data  (node_out_data[3]),
     .scan_en        (scan_en),
@@ -310,6 +321,7 @@ module xbar
     .egr_ready      (slice_egr_ready[3]),
     .ring_in_valid  (node_in_valid[4]),
     .ring_in_data   (node_in_data[4]),
+    .ring_in_ready  (node_ready[4]),
     .ring_out_valid (node_out_valid[4]),
     .ring_out_data  (node_out_data[4]),
     .scan_en        (scan_en),
