@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work, from the requirements and the plan alone. Three independent reads each hunted one kind of fault across the whole design (ordinary operation; limits, errors and mode changes; budgets), worked concrete cases by hand and reported only faults they could show. Nine distinct faults came out. R10 came later, from the first top placement, and changes the numbering of outputs within the slices; an independent read of it, from the requirements, the plan and the change, found two faults, R11 and R12. The specification carries each fix, and each needs the test or run named in the last column. The state column says what has run so far.
+The plan was reviewed once before design work, from the requirements and the plan alone. Three independent reads each hunted one kind of fault across the whole design (ordinary operation; limits, errors and mode changes; budgets), worked concrete cases by hand and reported only faults they could show. Nine distinct faults came out. R10 came later, from the first top placement, and changes the numbering of outputs within the slices; an independent read of it, from the requirements, the plan and the change, found two faults, R11 and R12. A second read of the plan against the requirements found R13 and R14. The specification carries each fix, and each needs the test or run named in the last column. The state column says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +60,13 @@ The plan was reviewed once before design work, from the requirements and the pla
      - A height of 627 um over a width of 320 um gives about 2.0:1, not 2.2:1, and the stack leaves nothing to tune.
      - Outline from the first placed areas; two columns of two slices rejected; a shortfall over 5% is listed with its cause and never padded.
      - Floorplan record in runs/ with the derived outline and ratio.
-     - 1.93:1, a listed miss
+     - 2.09:1 with a taller strip, after three attempts at 46% (see R14)
    * - R9
      - medium
      - Facing banks put 512 read-data pins in one 12.3 um band, against about 620 escape tracks, before the hold buffers.
      - Pin channels of at least 6 um, one bank of each facing pair mirrored about x, first 2:1 read-mux level in the channel.
      - Slice global-route congestion map and overflow count in runs/ at the first placement.
-     - placement probe 23,965 over; 4,855 router violations, open
+     - placement probe 23,965 over and 4,855 router violations on the planned slice; 5,562 over on the taller strip (R14), route open
    * - R10
      - high
      - Found at the first top placement, after the review: with each slice owning four consecutive outputs and the north pins spread evenly, every egress wire ran up to 220 um east-west before climbing 445 um, and the top missed the 0.6-cycle egress budget by 240 ps after repair.
@@ -85,3 +85,16 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Budgets restated for 505 um (about 250 ps repeated, inside the slice's 650 ps output budget); north-margin congestion to be checked at the first top route.
      - Top placement (+52.6 ps on these paths); the first top route.
      - open until the top is routed
+   * - R13
+     - high
+     - ``ring_rst_n`` alone is pulsed in mid-traffic, and the master sends an ECN threshold write in the first ring cycle after the release. The nodes' reset synchronizers still hold them for up to two cycles, so the write and any flits behind it are dropped while the master counts them as sent, and the plane runs on default thresholds. The ring had no ready, unlike the core ports.
+     - ``ring_in_ready`` on the west edge, the AND of every partition's node being out of reset, falling at once with ``ring_rst_n``; a flit enters only with valid and ready high, and the top gates its first repeater with it.
+     - Testbench run ``ring_ready``: minimum ring reset in mid-traffic, writes offered from the first cycle after the release, read back and seen in the marking of later cells; on the RTL before the fix the same case loses the writes.
+     - fixed in the RTL; bench run to land with the fix
+   * - R14
+     - medium
+     - The plan accepted a 1.93:1 outline as a listed miss before any attempt, while a listed miss needs three well-founded attempts; two rows of eight banks cannot get narrower, and reaching 2.2:1 by height alone drops the slice below 46%.
+     - Three attempts at 46% (the planned slice routed; rows of 7, 2 and 7; the same 10 um wider) and a taller strip, recorded in runs/08-outline-attempts.rst; the slice is now 295.056 x 149.04 um and the die 2.09:1, and the slice's utilization (about 35%) is the listed miss instead.
+     - Global-route probes of each attempt; the first route of the taller slice.
+     - outline within 5%; slice route open
+

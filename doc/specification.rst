@@ -293,9 +293,18 @@ Sizes and margins
 
 Utilization is standard-cell area (logic, buffers, clock tree, taps; no fill or decap) over the core area less macro footprints, on the routed design. We size cores from a post-route estimate, since routing adds 8 to 24% and the bank inputs need hold buffers (finding R6).
 
-- Slice: 16 banks of 1,556 um2 and 4 timestamp macros of 234 um2 give 25,830 um2 of macros. At 0.19 um2 a cell, 24,000 cells synthesize to about 4,600 um2 and route to about 6,500 um2, so 46% needs about 14,100 um2 of free area and a core of about 40,000 um2. Two bank rows fix the width: four facing pairs of 2 x 33.25 um plus 6 um, about 290 um, so the first cut is 295 x 136 um.
-- Ingress: 19,000 cells route to about 5,100 um2, so 48% needs about 10,700 um2, a strip of about 300 x 36 um.
-- Die: 3 + 36 + 12 + 4 x 136 + 3 x 12 + 3 = 634 um high and about 320 um wide, which is 2.0:1 against the goal of 2.2:1 (finding R8). We fix the outline from the first placed areas, keeping 46% and 48%. If the ratio then falls short of 2.2:1 by more than 5%, it stands as a listed miss with its cause, and we pad no area to reach it. Two columns of two slices would reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
+- Slice: 16 banks of 1,556 um2 and 4 timestamp macros of 234 um2 give 25,830 um2 of macros. Two bank rows fix the width: four facing pairs of 2 x 33.25 um plus 6 um, and 1 um gaps, so 295.056 um. At 46% the first cut was 136.08 um high, with a logic strip of 40.3 um, and it does not route (see below).
+- Ingress: 314.064 x 21.6 um, a strip as wide as the die allows. Synthesis gives 12,443 cells, about 2,300 um2, and the routed area depends mostly on the hold repair at the input ports.
+- Die: 3.24 + 21.6 + 11.88 + 4 x 149.04 + 3 x 11.88 + 3.24 = 671.76 um high and 321.0 um wide, which is 215,640 um2 and 2.09:1, 4.9% short of 2.2:1. The width is the slice plus the west margin and the east strip (6% of the width plus 3 um).
+
+The outline and the slices' 46% pull against each other. With two bank rows the slice is 295 um wide whatever its height, so the ratio is (75.6 + 4H) / 321 for a slice H um high, and 2.09:1 needs H of at least 148.9 um, where the slice's utilization falls to about 35% routed. Three attempts to keep near 46% failed on routing, and the fourth traded utilization for the outline (runs/08-outline-attempts.rst):
+
+- The planned slice, 136.08 um high, at 45.4% routed, left 4,855 router violations in the strip and the pin channels, and moving the middle timestamp macros aside only halved them.
+- Rows of seven banks on the south and north edges and two in the strip give 275 x 147 um and 2.21:1 at 46%, but global routing overflowed twice as much as on the planned slice (49,897 tracks against 23,965 at a 25% reserve), mostly on M6, because one bus column's four banks and its pins crowd the east end.
+- The same arrangement 10 um wider, at about 40%, still overflowed by 46,604, so the arrangement and not the density was at fault.
+- Two rows with the strip grown to 53.3 um (149.04 um high) overflowed by 5,562.
+
+So we keep two bank rows and give the strip its height from the outline: the slice is 295.056 x 149.04 um. It meets the outline within the 5% that we allowed and routes with less congestion than any 46% slice we tried, and the slice's utilization of about 35% stands as a listed miss against 46%, with this cause. Two columns of two slices would also reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
 
 Timing budgets across levels, one cycle of 1.0 ns each unless stated:
 

@@ -50,6 +50,21 @@ proc fail {message} {
   lappend failures $message
   puts "FAIL: $message"
 }
+
+# A miss that signoff/pending lists under KEY is reported with its reason and does not fail.
+proc listed_miss {key} {
+  global root
+  set file [open $root/signoff/pending]
+  set rows [split [read $file] "\n"]
+  close $file
+  foreach row $rows {
+    if {[regexp {^(\S+)\s+(.*)$} $row -> first reason] && $first eq $key} {
+      return $reason
+    }
+  }
+  return ""
+}
+
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
@@ -159,8 +174,14 @@ if {[dict exists $utilization_target $level]} {
   set low [expr {$target / $growth_allowance}]
   set high [expr {$target + $utilization_margin}]
   if {$utilization < $low || $utilization > $high} {
-    fail [format "utilization %.2f %% is outside %.2f to %.2f %% for a target of %.1f %%" \
+    set message [format "utilization %.2f %% is outside %.2f to %.2f %% for a target of %.1f %%" \
       $utilization $low $high $target]
+    set reason [listed_miss $level-utilization]
+    if {$reason eq ""} {
+      fail $message
+    } else {
+      puts "MISS: $message, listed as $level-utilization: $reason"
+    }
   }
 }
 

@@ -3,7 +3,7 @@
 
 # SLICE OUTLINE
 set slice_width 295.056
-set slice_height 136.08
+set slice_height 149.04
 
 # BANK ARRAY
 # Four bus columns, each a facing pair of banks with the pin channel between them.

@@ -54,16 +54,11 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_inverter INVx2_ASAP7_75t_L
 
 # ROUTING RESERVE
-# The pin channels of bus columns 1 and 2 and the logic strip beside them take the read data of
-# both bank rows. With the usual 25% reserve on every layer, global routing overflowed there by
-# 27,000 tracks, mostly on M6. Only M2, where the cells' pins are reached, keeps a reserve.
-set route_adjustments {M2 0.05 M3 0 M4 0 M5 0 M6 0}
+# The read data of both bank rows crosses the logic strip to the read muxes in its middle. At
+# the stock 25% reserve on every layer, global routing of the placed slice left 5,562 tracks
+# over, most of them on M6; at 15% on M2 and 10% above it left 47, which detailed routing clears.
+set route_adjustments {M2 0.15 M3 0.10 M4 0.10 M5 0.10 M6 0.10}
 set route_bottom_layer M2
 set route_top_layer M6
-
-# The slice does not route clean in this floorplan: the timestamp macros of columns 1 and 2
-# block the strip, and the pin channels of those columns overflow. Global routing goes on with
-# its overflow and detailed routing stops after ten minutes, so that the later steps have a
-# layout. Sign-off's routing check fails it until the floorplan changes.
 set route_congestion_option -allow_congestion
-set route_time_limit 600
+set route_time_limit 2400
