@@ -84,7 +84,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Review of R10: the slices are identical, so only one slice's egress pins line up with its die pins; slice 0's wires run 447 um north and jog up to 54 um, against the 450 um that the egress budgets assumed, and slice 3's jogs share the 3.24 um north margin.
      - Budgets restated for 505 um (about 250 ps repeated, inside the slice's 650 ps output budget); north-margin congestion to be checked at the first top route.
      - Top placement (+52.6 ps on these paths); the first top route.
-     - open until the top is routed
+     - open: the first top route missed by 339 ps on these paths, and the taller slices (R14) lengthen slice 0's wires to about 540 um
    * - R13
      - high
      - ``ring_rst_n`` alone is pulsed in mid-traffic, and the master sends an ECN threshold write in the first ring cycle after the release. The nodes' reset synchronizers still hold them for up to two cycles, so the write and any flits behind it are dropped while the master counts them as sent, and the plane runs on default thresholds. The ring had no ready, unlike the core ports.

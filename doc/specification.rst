@@ -284,7 +284,7 @@ Floorplan
 
 ASAP7's M7 runs north-south and M8 is power, so the top routes only north-south over a partition. Every slice needs all four buses, about 1,100 wires, and a channel of 12 um holds far fewer east-west tracks. So the slices are stacked in one column, and the buses rise over them on M7, on the top's two-thirds of the M7 tracks. Data flows south to north: the ingress partition on the south edge, the spine channel with the bus registers, slice 0 to slice 3, and egress pins on the north edge. The row adders sit in the middle channel. Clocks, resets, time, ring in and scan enter on the west and ring out leaves on the east. An east strip of at least 6% of the width plus 3 um holds no top logic, only straps, the ring-out route and fill, so that the narrowed revision cuts it away unchanged.
 
-Output o of every slice leaves the slice's north edge along bus column o, so the die's north pins of plane outputs 4o to 4o + 3 (slices 0 to 3) share the width of column o, a quarter each. The outputs then run 0 to 15 west to east. The slices are identical, so a slice's output-o pins spread over the whole column while each die group takes a quarter of it, and an egress wire rises north with a jog of up to 54 um in a channel or in the north margin. Slice 0's wires are the longest, about 447 um north plus the jog. A first placement with each slice owning four consecutive outputs, and the pins spread evenly, sent up to 220 um of every egress wire east-west through the channels and missed the 0.6-cycle budget by about 240 ps.
+Output o of every slice leaves the slice's north edge along bus column o, so the die's north pins of plane outputs 4o to 4o + 3 (slices 0 to 3) share the width of column o, a quarter each. The outputs then run 0 to 15 west to east. The slices are identical, so a slice's output-o pins spread over the whole column while each die group takes a quarter of it, and an egress wire rises north with a jog of up to 54 um in a channel or in the north margin. Slice 0's wires are the longest, about 486 um north plus the jog with the 149.04 um slices, so up to 540 um, which at 0.5 ps a um is about 20 ps over the 250 ps that the egress budgets planned for the wire. A first placement with each slice owning four consecutive outputs, and the pins spread evenly, sent up to 220 um of every egress wire east-west through the channels and missed the 0.6-cycle budget by about 240 ps.
 
 In a slice, two rows of eight banks face each other across a central logic strip, row 0 on the south. The banks form facing pairs with their pin edges across pin channels of at least 6 um, and the second bank of each pair is also mirrored about x, so that the read-data pin bands of the two banks sit at different heights (finding R9). The first 2:1 level of the read multiplexer sits in the pin channel. Bus k runs over banks 2k and 2k+1 in both rows. The logic strip holds the timestamp macros, one above each bus column, the queue state, the arbiters and the read multiplexers.
 
@@ -325,7 +325,7 @@ Timing budgets across levels, one cycle of 1.0 ns each unless stated:
      - up to 560 um of M7, repeaters in each channel
    * - slice egress register to north pin
      - 0.6
-     - 400 ps outside, up to 505 um for slice 0
+     - 400 ps outside, up to 540 um for slice 0
    * - slice departure and sums to ingress register
      - 1
      - up to 560 um of M7
