@@ -17,7 +17,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 25.0 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 7.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks' V6 cuts stood 34 nm apart, where the rules want 45 (7,524 markers at sign-off).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
