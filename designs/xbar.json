@@ -34,7 +34,8 @@
       "+test=r1",
       "+test=r2",
       "+test=r5",
-      "+test=ring"
+      "+test=ring",
+      "+test=ring_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,7 @@ module xbar_tb;
   logic                       egr_ready;
   logic                       ring_in_valid;
   logic [RING_BITS-1:0]       ring_in_data;
+  logic                       ring_in_ready;
   logic                       ring_out_valid;
   logic [RING_BITS-1:0]       ring_out_data;
   logic                       scan_en;
@@ -51,6 +52,7 @@ module xbar_tb;
     .egr_ready      (egr_ready),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (scan_en),
@@ -76,6 +78,7 @@ module xbar_tb;
 
   // CORE RESET TRACKING
   bit     core_reset_active;
+  bit     core_outputs_judged;
   longint core_reset_cycle;
   longint core_release_cycle;
   bit     ing_ready_up;
@@ -121,13 +124,22 @@ module xbar_tb;
   bit credit_bursts;                  // credits may come in consecutive cycles
 
   // CONFIGURATION RING
-  logic [16:0] ring_send[$];
+  logic [17:0] ring_send[$];          // header mark, valid, flit
   logic [15:0] ring_expect[longint];
   bit          ring_reset_active;
   longint      ring_reset_cycle;
   bit          ring_noise;
+  int          ring_noise_valid;      // per mille of reset cycles with ring_in_valid high
   int          ring_resets;
   int          ring_flits_checked;
+  bit          ring_offered;          // the front of ring_send is on ring_in
+  longint      ring_offer_cycle;
+  bit          ring_open;             // a header has entered and its data flit has not
+  logic [17:0] ring_open_header;
+  int          ring_restarts;
+  int          ring_held_cycles;
+  logic        ring_edge_ready;       // ring_in_ready as the last rising edge took it
+  bit          ring_ready_judged;
 
   // BYPASS TRIALS
   bit     trial_active;
@@ -180,6 +192,23 @@ module xbar_tb;
     end
   endtask
 
+  // A flit enters at an edge that sees ring_in_ready high, as at the plane's first repeater
+  always @(posedge ring_clk) begin
+    ring_edge_ready <= ring_in_ready;
+  end
+
+  // RING READY
+  // An edge samples the ring_in_ready of the cycle before it. ring_in_ready must fall with ring_rst_n,
+  // before any edge, and rise at the second edge after the release, so the third edge samples it high.
+  property ring_ready_follows_reset;
+    @(posedge ring_clk) disable iff (!ring_ready_judged)
+      ring_in_ready === (ring_rst_n && $past(ring_rst_n) && $past(ring_rst_n, 2));
+  endproperty
+
+  ring_ready_timing: assert property (ring_ready_follows_reset)
+    else $error("ring_in_ready is %b with ring_rst_n %b at this edge and %b, %b at the two before",
+                $sampled(ring_in_ready), $sampled(ring_rst_n), $past(ring_rst_n), $past(ring_rst_n, 2));
+
   // RESULT
   function automatic void finish_run();
     int cells;
@@ -191,8 +220,8 @@ module xbar_tb;
     $display("SUMMARY order_checks=%0d decided=%0d idle_checks=%0d telemetry=%0d stale=%0d max_sojourn=%0d marks=%0d ecn_exact=%0d ecn_marked=%0d",
              plane.order_checks, plane.order_decided, plane.idle_checks, plane.telemetry_checked, plane.stale_departures,
              plane.sojourn_max, plane.marks_seen, cells, marked);
-    $display("SUMMARY ring flits=%0d checked=%0d reads=%0d writes=%0d unserved=%0d",
-             ring.passed, ring_flits_checked, ring.reads, ring.writes, ring.unserved);
+    $display("SUMMARY ring flits=%0d checked=%0d reads=%0d writes=%0d unserved=%0d held=%0d restarts=%0d",
+             ring.passed, ring_flits_checked, ring.reads, ring.writes, ring.unserved, ring_held_cycles, ring_restarts);
     $display("FIGURE cycles %0d", cycle);
     if (bench_log::errors == 0) begin
       $display("BENCH PASS");
@@ -218,7 +247,14 @@ module xbar_tb;
     bench_log::cycle = cycle;
     now_time = time_start + 16'(cycle);
     phase = int'(now_time[1:0]);
-    credit_sample = ing_credit;
+
+    // The first core reset has no falling edge, so a synchronizer may take it only at the first clock
+    // edge. The outputs are judged from the second edge after that one, and before it they show the
+    // start state, which a netlist run from random values leaves unknown.
+    if (cycle > core_reset_cycle + 1) begin
+      core_outputs_judged = 1;
+    end
+    credit_sample = core_outputs_judged ? ing_credit : '0;
 
     // RESET BEHAVIOUR AT THE PORTS
     if (core_reset_active && cycle > core_reset_cycle + 1) begin
@@ -296,7 +332,9 @@ module xbar_tb;
     plane.credit_step(cycle, phase, credit_sample);
     plane.occupancy_step(cycle, credit_sample, ing_row_occ, ing_col_occ, outputs_valid);
     plane.idle_step(cycle, phase, credit_sample);
-    if (core_reset_active && cycle == core_reset_cycle + 1) begin
+    if (!core_outputs_judged) begin
+      completed = '0;
+    end else if (core_reset_active && cycle == core_reset_cycle + 1) begin
       plane.egress_grace(cycle, egr_valid, egr_data, egr_ready === 1'b1, completed);
     end else begin
       plane.egress_step(cycle, egr_valid, egr_data, completed);
@@ -304,7 +342,7 @@ module xbar_tb;
 
     // EGRESS FRAMING AND DOWNSTREAM
     for (int j = 0; j < PORTS; j++) begin
-      if (egr_valid[j] === 1'b1) begin
+      if (core_outputs_judged && egr_valid[j] === 1'b1) begin
         if (egress_beat[j] == 0) begin
           if (phase != beat0_phase(j)) begin
             bench_log::error($sformatf("output %0d started a cell in phase %0d", j, phase));
@@ -600,17 +638,51 @@ module xbar_tb;
         bench_log::error($sformatf("ring cycle %0d: ring_out_valid high with no flit due (%04h)", ring_cycle, ring_out_data));
       end
     end
-    if (ring_reset_active) begin
-      ring_in_valid = ring_noise ? rng.chance(500) : 1'b0;
-      ring_in_data = 16'(rng.next());
-    end else if (ring_send.size() > 0) begin
-      logic [16:0] flit;
-      flit = ring_send.pop_front();
-      ring_in_valid = flit[16];
-      ring_in_data = flit[15:0];
-      if (flit[16]) begin
-        ring_expect[ring_cycle + RING_LATENCY] = ring.pass(flit[15:0], cycle);
+    // The first ring reset may act only at the first edge, so ring_in_ready is judged from the second
+    ring_ready_judged = 1;
+
+    // FLIT TAKEN AT THE LAST EDGE
+    if (ring_offered) begin
+      logic [17:0] flit;
+      flit = ring_send[0];
+      if (!flit[16]) begin
+        void'(ring_send.pop_front());
+      end else if (ring_edge_ready === 1'b1) begin
+        void'(ring_send.pop_front());
+        ring_expect[ring_cycle - 1 + RING_LATENCY] = ring.pass(flit[15:0], ring_offer_cycle);
+        ring_open = flit[17];
+        if (flit[17]) ring_open_header = flit;
+      end else begin
+        ring_held_cycles++;
       end
+    end
+
+    // A request whose header entered before ring_in_ready fell is lost, so the master sends it
+    // again from its header
+    if (ring_edge_ready !== 1'b1 && ring_open) begin
+      ring_send.push_front(ring_open_header);
+      ring_open = 0;
+      ring_restarts++;
+    end
+
+    // NEXT FLIT
+    // During a ring reset the master keeps offering junk: write headers and data for real registers.
+    // Once the reset is released it offers the front of its queue and holds it until it is taken.
+    ring_offered = 0;
+    if (ring_reset_active) begin
+      ring_in_valid = ring_noise ? rng.chance(ring_noise_valid) : 1'b0;
+      ring_in_data = 16'(rng.next());
+      if (rng.chance(500)) begin
+        int choice;
+        choice = rng.below(1 + 2 * SLICE_OUTPUTS);
+        ring_in_data[15:8] = {RING_OP_WRITE, 3'(rng.below(RING_NODES)), 3'b000};
+        ring_in_data[7:0] = (choice == 0) ? 8'h00 : (choice <= SLICE_OUTPUTS) ? 8'(8'h0F + choice) : 8'(8'h1F + choice - SLICE_OUTPUTS);
+      end
+    end else if (ring_send.size() > 0) begin
+      ring_in_valid = ring_send[0][16];
+      ring_in_data = ring_send[0][15:0];
+      ring_offered = 1;
+      ring_offer_cycle = cycle;
     end else begin
       ring_in_valid = 1'b0;
       ring_in_data = 16'(rng.next());
@@ -618,11 +690,11 @@ module xbar_tb;
   endfunction
 
   function automatic void ring_request(logic [1:0] op, int hop, int address, logic [15:0] data, int gap = 0);
-    ring_send.push_back({1'b1, op, 3'(hop), 3'b000, 8'(address)});
+    ring_send.push_back({2'b11, op, 3'(hop), 3'b000, 8'(address)});
     for (int n = 0; n < gap; n++) begin
-      ring_send.push_back({1'b0, 16'(rng.next())});
+      ring_send.push_back({2'b00, 16'(rng.next())});
     end
-    ring_send.push_back({1'b1, data});
+    ring_send.push_back({2'b01, data});
   endfunction
 
   function automatic void ring_write(int hop, int address, int value, int gap = 0);
@@ -709,6 +781,8 @@ module xbar_tb;
     end
   endtask
 
+  // The reset is released between an edge and the master's next flit, so the master offers its
+  // first flit in the first ring cycle after the release.
   task automatic ring_reset(int length, bit request_after);
     @(ring_tick);
     ring_rst_n = 1'b0;
@@ -718,13 +792,15 @@ module xbar_tb;
     ring.reset_nodes();
     settings.drop_after(cycle + settings.ring_length);
     ring_expect.delete();
-    repeat (length) @(ring_tick);
+    repeat (length - 1) @(ring_tick);
     if (request_after) begin
       ring_send.delete();
       ring_read(2, 8'h10);
       ring_write(1 + rng.below(SLICES), 8'h20 + rng.below(SLICE_OUTPUTS), rng.below(256));
       ring_read(0, 8'h00);
     end
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.125 * 1ns);
     ring_rst_n = 1'b1;
     ring_reset_active = 0;
     ring.release_reset(cycle);
@@ -1039,11 +1115,10 @@ module xbar_tb;
     ring_idle();
     run(600);
 
-    // reset between a header and its data flit
-    ring_send.push_back({1'b1, RING_OP_WRITE, 3'd2, 3'b000, 8'h00});
-    repeat (2) @(ring_tick);
+    // reset between a header and its data flit, after which the master sends the write again
+    ring_write(2, 8'h00, 16'h0001, 3);
+    while (!ring_open) @(ring_tick);
     ring_reset(9, 0);
-    ring_write(2, 8'h00, 16'h0001);
     ring_read(2, 8'h00);
     ring_read(0, 8'h00);
     run(1200);
@@ -1564,6 +1639,110 @@ module xbar_tb;
     drain_all(3000);
   endtask
 
+  // Minimum ring resets in mid-traffic with requests under way. After the first release the master
+  // offers a threshold write at once, followed by writes for later members of the ring. The second
+  // reset falls between a header and its data flit. Every write must show in the read-backs and in
+  // the marks and telemetry of the cells that follow.
+  task automatic test_ring_ready();
+    int marks_before;
+    int telemetry_before;
+    int exact_before;
+    int held_before;
+    int restarts_before;
+    traffic(700);
+    tel_rate = 0;
+    ect_rate = 1000;
+    ingress_noise = 1;
+    ring_noise_valid = 1000;
+    downstream(8, 250);
+    bring_up();
+
+    // settings that the reset clears: thresholds that never mark, telemetry off, TEL_FORCE set
+    ring_write(0, 8'h00, 16'hF0F0);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(1 + s, 8'h00, 16'h0001);
+      for (int o = 0; o < SLICE_OUTPUTS; o++) begin
+        ring_write(1 + s, 8'h10 + o, 9'h1FF);
+        ring_write(1 + s, 8'h20 + o, 8'hFF);
+      end
+    end
+    settle_config();
+    run(400);
+    if (plane.marks_seen != 0) begin
+      bench_log::error($sformatf("%0d cells marked with every ECN_MIN above the largest occupancy", plane.marks_seen));
+    end
+
+    // ECN_MIN of output 9 first, then slice 3 and TEL_FORCE, all queued while the reset is low
+    for (int n = 0; n < SLICES; n++) begin
+      ring_read(1 + n, 8'h10 + n);
+    end
+    repeat (3) @(ring_tick);
+    fork
+      ring_reset(RING_RESET_MIN, 0);
+      begin
+        repeat (2) @(ring_tick);
+        ring_send.delete();
+        held_before = ring_held_cycles;
+        ring_write(2, 8'h12, 0);
+        ring_write(2, 8'h22, 255);
+        ring_write(2, 8'h00, 16'h0003);
+        for (int o = 0; o < SLICE_OUTPUTS; o++) begin
+          ring_write(4, 8'h10 + o, 6 * o);
+          ring_write(4, 8'h20 + o, 160 + 30 * o);
+        end
+        ring_write(4, 8'h00, 16'h0003);
+        ring_write(0, 8'h00, 16'h00FF);
+        ring_read(2, 8'h12);
+        ring_read(2, 8'h22);
+        ring_read(2, 8'h00);
+        for (int o = 0; o < SLICE_OUTPUTS; o++) begin
+          ring_read(4, 8'h10 + o);
+          ring_read(4, 8'h20 + o);
+        end
+        ring_read(4, 8'h00);
+        ring_read(0, 8'h00);
+      end
+    join
+    ring_idle();
+    if (ring_held_cycles - held_before != 2) begin
+      bench_log::error($sformatf("the first write after the release waited %0d ring cycles for ring_in_ready, not 2",
+                                 ring_held_cycles - held_before));
+    end
+    marks_before = plane.ecn_marked[9] + plane.ecn_marked[3] + plane.ecn_marked[15];
+    exact_before = plane.ecn_cells[9] + plane.ecn_cells[3] + plane.ecn_cells[15];
+    telemetry_before = plane.telemetry_checked;
+    run(int'(settings.window) + 1500);
+    if (plane.ecn_marked[9] + plane.ecn_marked[3] + plane.ecn_marked[15] == marks_before
+        || plane.ecn_cells[9] + plane.ecn_cells[3] + plane.ecn_cells[15] - exact_before < 100) begin
+      bench_log::error("outputs 3, 9 and 15 marked no cell, or too few cells were checked exactly, after the writes");
+    end
+    if (plane.telemetry_checked - telemetry_before < 100) begin
+      bench_log::error("too few telemetry cells followed the TEL_FORCE write");
+    end
+
+    // a write to ECN_MIN of output 4 whose header has entered when the reset falls
+    ring_write(1, 8'h11, 0, 3);
+    ring_write(1, 8'h21, 255);
+    ring_write(1, 8'h00, 16'h0003);
+    ring_read(1, 8'h11);
+    ring_read(1, 8'h21);
+    ring_read(1, 8'h00);
+    while (!ring_open) @(ring_tick);
+    restarts_before = ring_restarts;
+    ring_reset(RING_RESET_MIN, 0);
+    ring_idle();
+    if (ring_restarts - restarts_before != 1) begin
+      bench_log::error("the master did not send the half-sent write again from its header");
+    end
+    marks_before = plane.ecn_marked[4];
+    exact_before = plane.ecn_cells[4];
+    run(int'(settings.window) + 1500);
+    if (plane.ecn_marked[4] == marks_before || plane.ecn_cells[4] - exact_before < 40) begin
+      bench_log::error("output 4 marked no cell, or too few were checked exactly, after the restarted write");
+    end
+    drain_all(3000);
+  endtask
+
   // START
   initial begin
     period_ns = 1.0;
@@ -1584,6 +1763,7 @@ module xbar_tb;
     ring_cycle = 0;
     time_start = 16'(rng.next());
     core_reset_active = 1;
+    core_outputs_judged = 0;
     core_reset_cycle = 1;
     core_release_cycle = 1 << 30;
     ing_ready_up = 0;
@@ -1610,8 +1790,16 @@ module xbar_tb;
     ring_reset_active = 1;
     ring_reset_cycle = 1;
     ring_noise = 1;
+    ring_noise_valid = 500;
     ring_resets = 0;
     ring_flits_checked = 0;
+    ring_offered = 0;
+    ring_offer_cycle = 0;
+    ring_open = 0;
+    ring_open_header = '0;
+    ring_restarts = 0;
+    ring_held_cycles = 0;
+    ring_ready_judged = 0;
     same_word_events = 0;
     for (int i = 0; i < PORTS; i++) begin
       load[i] = 0;
@@ -1691,6 +1879,7 @@ module xbar_tb;
       "r2":         test_r2();
       "r5":         test_r5();
       "ring":       test_ring();
+      "ring_ready": test_ring_ready();
       default:      bench_log::error($sformatf("unknown test %s", test_name));
     endcase
     ring_idle();

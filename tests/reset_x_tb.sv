@@ -55,6 +55,7 @@ module reset_x_tb;
   logic [PORTS-1:0]           top_egr_valid;
   logic [BEAT_BITS*PORTS-1:0] top_egr_data;
   logic                       top_egr_ready;
+  logic                       top_ring_in_ready;
   logic                       top_ring_out_valid;
   logic [RING_BITS-1:0]       top_ring_out_data;
   logic [SCAN_CHAINS-1:0]     top_scan_out;
@@ -77,6 +78,7 @@ module reset_x_tb;
     .egr_ready      (top_egr_ready),
     .ring_in_valid  (1'b0),
     .ring_in_data   ('0),
+    .ring_in_ready  (top_ring_in_ready),
     .ring_out_valid (top_ring_out_valid),
     .ring_out_data  (top_ring_out_data),
     .scan_en        (1'b0),
@@ -93,6 +95,7 @@ module reset_x_tb;
   logic [SLICE_OUTPUTS-1:0]                 slice_egr_valid;
   logic [BEAT_BITS*SLICE_OUTPUTS-1:0]       slice_egr_data;
   logic                                     slice_egr_ready;
+  logic                                     slice_ring_in_ready;
   logic                                     slice_ring_out_valid;
   logic [RING_BITS-1:0]                     slice_ring_out_data;
   logic [SCAN_CHAINS-1:0]                   slice_scan_out;
@@ -119,6 +122,7 @@ module reset_x_tb;
     .egr_ready      (slice_egr_ready),
     .ring_in_valid  (1'b0),
     .ring_in_data   ('0),
+    .ring_in_ready  (slice_ring_in_ready),
     .ring_out_valid (slice_ring_out_valid),
     .ring_out_data  (slice_ring_out_data),
     .scan_en        (1'b0),
@@ -136,6 +140,7 @@ module reset_x_tb;
   logic [4*BUSES-1:0]         ingress_bus_dest;
   logic [CELL_BITS*BUSES-1:0] ingress_bus_data;
   logic [TIME_BITS*BUSES-1:0] ingress_bus_time;
+  logic                       ingress_ring_in_ready;
   logic                       ingress_ring_out_valid;
   logic [RING_BITS-1:0]       ingress_ring_out_data;
   logic [SCAN_CHAINS-1:0]     ingress_scan_out;
@@ -163,6 +168,7 @@ module reset_x_tb;
     .col_occ_count  ('0),
     .ring_in_valid  (1'b0),
     .ring_in_data   ('0),
+    .ring_in_ready  (ingress_ring_in_ready),
     .ring_out_valid (ingress_ring_out_valid),
     .ring_out_data  (ingress_ring_out_data),
     .scan_en        (1'b0),
@@ -174,7 +180,7 @@ module reset_x_tb;
   // Data outputs are left out: they may carry X from the uninitialized banks while their
   // valid is low.
   localparam int CORE_CONTROLS = 18;
-  localparam int RING_CONTROLS = 3;
+  localparam int RING_CONTROLS = 6;
 
   string core_names[CORE_CONTROLS] = '{
     "xbar.ing_credit", "xbar.ing_row_occ", "xbar.ing_col_occ", "xbar.ing_ready", "xbar.egr_valid",
@@ -185,7 +191,8 @@ module reset_x_tb;
     "xbar_ingress.ing_row_occ", "xbar_ingress.ing_col_occ"
   };
   string ring_names[RING_CONTROLS] = '{
-    "xbar.ring_out_valid", "xbar_slice.ring_out_valid", "xbar_ingress.ring_out_valid"
+    "xbar.ring_out_valid", "xbar_slice.ring_out_valid", "xbar_ingress.ring_out_valid",
+    "xbar.ring_in_ready", "xbar_slice.ring_in_ready", "xbar_ingress.ring_in_ready"
   };
 
   function automatic logic [CORE_CONTROLS-1:0] core_unknown();
@@ -201,7 +208,10 @@ module reset_x_tb;
   endfunction
 
   function automatic logic [RING_CONTROLS-1:0] ring_unknown();
-    return {$isunknown(ingress_ring_out_valid), $isunknown(slice_ring_out_valid), $isunknown(top_ring_out_valid)};
+    return {
+      $isunknown(ingress_ring_in_ready), $isunknown(slice_ring_in_ready), $isunknown(top_ring_in_ready),
+      $isunknown(ingress_ring_out_valid), $isunknown(slice_ring_out_valid), $isunknown(top_ring_out_valid)
+    };
   endfunction
 
   // CHECKS
