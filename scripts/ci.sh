@@ -31,10 +31,10 @@ signoff_function() {
   signoff run "signoff/$level.toml" -j 8 --only "$checks" --out "build/signoff-ci/$level"
 }
 
-# FUNCTION: BENCH AND MUTANTS ON THE RTL
-step function-xbar signoff_function xbar lock,design,bench,mutants
-step function-slice signoff_function slice lock,design,bench,mutants
-step function-ingress signoff_function ingress lock,design,bench,mutants
+# FUNCTION: BENCH, MUTANTS AND COVERAGE ON THE RTL
+step function-xbar signoff_function xbar lock,design,bench,mutants,coverage
+step function-slice signoff_function slice lock,design,bench,mutants,coverage
+step function-ingress signoff_function ingress lock,design,bench,mutants,coverage
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step flow-slice make ci-flow
