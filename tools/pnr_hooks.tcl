@@ -14,9 +14,25 @@ proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# Hold repair aims at its margin alone. By default it also pads ends that already meet the
+# margin, which keeps slack in hand beyond it.
+proc exact_hold_margin {} {
+  return [list -hold_missed_only]
+}
+
 # Hold repair on extracted wires, with routing and extraction again after each round.
-proc repair_routed_hold {margin rules seconds} {
+proc repair_routed_hold {margin rules seconds {hold_options {}}} {
+  set more {}
+  if {[llength $hold_options] > 0} {
+    set more [list -hold_args $hold_options]
+  }
   repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_time_limit $seconds] {*}$more
+}
+
+# Setup repair alone on extracted wires, with routing and extraction again after each round.
+proc repair_routed_setup {rules seconds} {
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_time_limit $seconds]
 }
 
