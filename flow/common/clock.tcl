@@ -4,8 +4,9 @@
 # would put them on a macro tree of their own, clocked well before the registers, and their
 # 50 ps input hold would then take hold buffers at every input.
 
-# Detaches the memories' clock pins from the clock, and returns them. A falling-edge write
-# clock gets an inverter of its own beside each macro, whose input is detached in its place.
+# Detaches the memories' clock pins from the clock, and returns each with the clock port that
+# fed it. A falling-edge write clock gets an inverter of its own beside each macro, whose input
+# is detached in its place.
 proc detach_macro_clocks {inverter_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -20,6 +21,10 @@ proc detach_macro_clocks {inverter_master} {
       if {$net eq "NULL" || [lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] < 0} {
         continue
       }
+      set port [clock_port_of $net]
+      if {$port eq ""} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not reached from a clock port"
+      }
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
         lappend old_inverters [$driver getInst]
@@ -32,10 +37,10 @@ proc detach_macro_clocks {inverter_master} {
         [$inverter findITerm Y] connect $inverted
         $inverter setLocation [$box xMin] [$box yMin]
         $inverter setPlacementStatus PLACED
-        lappend detached [$inverter findITerm A]
+        lappend detached [list [$inverter findITerm A] $port]
       } else {
         $iterm disconnect
-        lappend detached $iterm
+        lappend detached [list $iterm $port]
       }
     }
   }
@@ -50,26 +55,28 @@ proc detach_macro_clocks {inverter_master} {
   return $detached
 }
 
-# True if a clock net is reached from the port through buffers and inverters alone.
-proc ungated_clock_net {net} {
+# The clock port that reaches a net through buffers and inverters alone, or "" for none.
+proc clock_port_of {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      return ""
     }
     set input [[$driver getInst] findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
+      return ""
     }
     set net [$input getNet]
   }
-  return 0
+  return ""
 }
 
-# Leaf nets of the tree that drive registers and pass no clock gate, with their drivers' places.
+# Leaf nets of the tree that drive registers and pass no clock gate, with their drivers' places
+# and their clock ports.
 proc register_leaf_nets {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -87,11 +94,12 @@ proc register_leaf_nets {} {
         incr registers
       }
     }
-    if {$registers == 0 || ![ungated_clock_net $net]} {
+    set port [clock_port_of $net]
+    if {$registers == 0 || $port eq ""} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list $net $x $y $port]
   }
   return $leaves
 }
@@ -112,7 +120,7 @@ proc tree_net_above {net levels} {
   return $net
 }
 
-# Connects each detached pin near the nearest register leaf net. A pin named in advance is fed
+# Connects each detached pin to the nearest register leaf net of its own clock. A pin named in advance is fed
 # from that many levels above the leaf through a buffer placed at the pin, so that its macro is
 # clocked ahead of the registers that drive it.
 proc hang_on_register_tree {pins advance buffer_master} {
@@ -122,7 +130,8 @@ proc hang_on_register_tree {pins advance buffer_master} {
     error "no register leaf nets"
   }
   set buffers 0
-  foreach iterm $pins {
+  foreach pin $pins {
+    lassign $pin iterm port
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       set box [$iterm getBBox]
@@ -134,12 +143,18 @@ proc hang_on_register_tree {pins advance buffer_master} {
     set best ""
     set best_distance inf
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
+      lassign $leaf net leaf_x leaf_y leaf_port
+      if {$leaf_port ne $port} {
+        continue
+      }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
+    }
+    if {$best eq ""} {
+      error "no register leaf net of $port for [$inst getName]"
     }
     set pin_name [[$iterm getMTerm] getName]
     if {![dict exists $advance $pin_name] || [dict get $advance $pin_name] == 0} {
@@ -173,3 +188,4 @@ proc count_cells {pattern} {
   }
   return $count
 }
+
