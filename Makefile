@@ -65,7 +65,14 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 	$(call refresh_stamp,$< $(call sdc_of,$*) $(ABSTRACTS_$*) $(FLOW_COMMON) $(addprefix flow/$*/,setup.tcl place.tcl) tools/tools.mk,$(PNR_VERSION))
 
 # Stages after placement: each reads the one before it.
-stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(addprefix flow/$(1)/,setup.tcl $(2).tcl) tools/tools.mk $(PNR_HOOKS)
+stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(addprefix flow/$(1)/,setup.tcl $(addsuffix .tcl,$(2))) tools/tools.mk $(PNR_HOOKS)
+
+# Scripts of the routing stage, each in a session of its own. The partitions repair hold last,
+# in a session of the fast corner alone.
+ROUTE_STEPS := route
+ROUTE_STEPS_ingress := route hold
+ROUTE_STEPS_slice := route hold
+route_steps = $(or $(ROUTE_STEPS_$(1)),$(ROUTE_STEPS))
 
 $(BUILD)/%/scan.stamp: $(BUILD)/%/place.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,scan),$(PNR_VERSION))
@@ -74,7 +81,7 @@ $(BUILD)/%/clock.stamp: $(BUILD)/%/scan.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,clock),$(PNR_VERSION))
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/clock.odb FORCE
-	$(call refresh_stamp,$< $(call stage_inputs,$*,route),$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)),$(PNR_VERSION))
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb flow/common/gds.py FORCE
 	$(call refresh_stamp,$^ $(ABSTRACTS_$*) $(FLOW_COMMON) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
@@ -132,7 +139,7 @@ $(BUILD)/%/clock.odb: $(BUILD)/%/clock.stamp
 
 # ROUTING
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
-	$(call run_stage,route)
+	$(foreach step,$(call route_steps,$*),$(call run_stage,$(step));)
 	$(call stage_timing,route)
 
 # FINAL DATABASE AND GDS

@@ -189,3 +189,22 @@ proc count_cells {pattern} {
   return $count
 }
 
+# Keeps the buffer or inverter at each port from later repairs, and returns how many. Setup repair
+# at global route once removed an input's buffer on a critical path and left the port on bare
+# logic.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {core_clk ring_clk}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  return $kept
+}

@@ -8,6 +8,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
@@ -20,7 +21,8 @@ global_route -congestion_report_file $build_dir/route.congestion.rpt {*}$route_c
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  {*}[exact_hold_margin]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt \
@@ -42,22 +44,20 @@ detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $route
   -top_routing_layer $route_top_layer {*}[route_time_limit $route_time_limit]
 check_antennas
 
-# ROUTED REPAIR
-# The routed tree differs from its estimate by up to 30 ps of skew, which the port budgets feel
-# at once, so hold is repaired again on extracted wires at both corners, with the constraints
-# read again for the routed tree and a wider margin. The fill makes way for the repair and
-# comes back after it.
+# ROUTED SETUP
+# Both corners are loaded here, so only setup is repaired. Hold follows in a session of the fast
+# corner alone. The fill makes way for the repair and comes back after it.
 extract_for_timing $platform_dir/rcx_patterns.rules
 read_sdc $sdc_file
 remove_fillers
-repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules $route_time_limit
+repair_routed_setup $platform_dir/rcx_patterns.rules $route_time_limit
 filler_placement $fill_cells
 global_connect
 check_antennas
 check_routes $build_dir/route.drc.rpt
-write_stage_reports $build_dir/route
-append_figure $build_dir/route hold_buffers [count_cells hold*]
-append_figure $build_dir/route router_violations [count_violations $build_dir/route.drc.rpt]
+write_stage_reports $build_dir/route_detailed
+append_figure $build_dir/route_detailed hold_buffers [count_cells hold*]
+append_figure $build_dir/route_detailed router_violations [count_violations $build_dir/route.drc.rpt]
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def

@@ -29,14 +29,19 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_slew 60
 set clock_skew 0
-set hold_margin 10
-# Sign-off, one corner a session, picks other reference pins for the port budgets than the
-# flow does with both corners loaded, and read hold at ingress ports up to 27 ps worse.
-set routed_hold_margin 30
+# Hold is met without margin before routing. A margin of 10 ps there bought about 1,500 buffers
+# that routing did not need.
+set hold_margin 0
+# The routed hold repair runs with the fast corner alone, as sign-off times hold. Near the limit
+# its slack was at most 4.2 ps above sign-off's at any endpoint.
+set routed_hold_margin 8
 # Input ports count from the mean clock arrival without credit for the shared tree, so every
 # input register needs about 60 ps of hold delay at the slow corner. That takes more buffers
 # than the repair's default cap of a fifth of the cells.
 set hold_buffer_percent 50
+# Hold repair may also take the kit's delay cells, which the platform bars with the rest of its
+# *xp* cells. They reached the same hold with about 40% fewer cells than buffers alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set macro_clock_advance {}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_inverter INVx2_ASAP7_75t_L

@@ -7,6 +7,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 
 # CLOCK TREE
 set macro_clock_pins [detach_macro_clocks $macro_clock_inverter]
@@ -34,6 +35,7 @@ puts "port buffers: [buffer_bare_ports $scan_port_buffer {core_clk ring_clk}]"
 detailed_placement
 estimate_parasitics -placement
 repair_design
+puts "kept port buffers: [keep_port_buffers]"
 
 # LEGALIZATION
 detailed_placement

@@ -40,10 +40,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_slew 60
 set clock_skew 0
-set hold_margin 10
-# Sign-off, one corner a session, picks other reference pins for the port budgets than the
-# flow does with both corners loaded, and read hold at ingress ports up to 27 ps worse.
-set routed_hold_margin 30
+# Hold is met without margin before routing, and again with a small one after routing, with the
+# fast corner alone as sign-off times it. A routed margin of 30 ps with both corners loaded took
+# 17,508 hold buffers on this slice.
+set hold_margin 0
+set routed_hold_margin 8
+# Hold repair may also take the kit's delay cells, which the platform bars with the rest of its
+# *xp* cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Bank and timestamp read clocks are fed four levels above the register leaves, about 70 ps
 # ahead of the registers at the fast corner, which covers the banks' 50 ps input hold without
