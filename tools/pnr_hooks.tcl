@@ -39,3 +39,8 @@ proc repair_routed_setup {rules seconds} {
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Routing layers that the given nets keep to, from global routing on.
+proc keep_nets_on_layers {names layers} {
+  set_net_routing -layers $layers [get_nets $names]
+}
