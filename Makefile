@@ -20,6 +20,8 @@ RTL_slice = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
 RTL_ingress = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/ingress/*.sv))
 RTL_xbar = $(RTL_slice) $(sort $(wildcard $(RTL_DIR)/ingress/*.sv) $(wildcard $(RTL_DIR)/top/*.sv))
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+# Procedures that one level's scripts alone source.
+LEVEL_TCL_xbar := flow/xbar/clock_feeds.tcl
 
 TOP_slice := xbar_slice
 TOP_ingress := xbar_ingress
@@ -59,13 +61,13 @@ $(BUILD)/%/synth.stamp: FORCE
 	$(call refresh_stamp,$(RTL_$*) $(call sdc_of,$*) tools/synth.tcl tools/tools.mk flow/common/kit.tcl,$(SYNTH_VERSION) $(TOP_$*) $(BLACKBOXES_$*))
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
-	$(call refresh_stamp,$< $(call sdc_of,$*) $(ABSTRACTS_$*) $(FLOW_COMMON) $(addprefix flow/$*/,setup.tcl floorplan.tcl pdn.tcl) tools/tools.mk,$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call sdc_of,$*) $(ABSTRACTS_$*) $(FLOW_COMMON) $(LEVEL_TCL_$*) $(addprefix flow/$*/,setup.tcl floorplan.tcl pdn.tcl) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call refresh_stamp,$< $(call sdc_of,$*) $(ABSTRACTS_$*) $(FLOW_COMMON) $(addprefix flow/$*/,setup.tcl place.tcl) tools/tools.mk,$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call sdc_of,$*) $(ABSTRACTS_$*) $(FLOW_COMMON) $(LEVEL_TCL_$*) $(addprefix flow/$*/,setup.tcl place.tcl) tools/tools.mk,$(PNR_VERSION))
 
 # Stages after placement: each reads the one before it.
-stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(addprefix flow/$(1)/,setup.tcl $(addsuffix .tcl,$(2))) tools/tools.mk $(PNR_HOOKS)
+stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(LEVEL_TCL_$(1)) $(addprefix flow/$(1)/,setup.tcl $(addsuffix .tcl,$(2))) tools/tools.mk $(PNR_HOOKS)
 
 # Scripts of the routing stage, each in a session of its own. The partitions repair hold last,
 # in a session of the fast corner alone.
@@ -84,7 +86,7 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/clock.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)),$(PNR_VERSION))
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb flow/common/gds.py FORCE
-	$(call refresh_stamp,$^ $(ABSTRACTS_$*) $(FLOW_COMMON) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
+	$(call refresh_stamp,$^ $(ABSTRACTS_$*) $(FLOW_COMMON) $(LEVEL_TCL_$*) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD)/xbar/floorplan.stamp $(BUILD)/xbar/place.stamp: $(ABSTRACTS_xbar)
 $(BUILD)/xbar/scan.stamp $(BUILD)/xbar/clock.stamp $(BUILD)/xbar/route.stamp: $(ABSTRACTS_xbar)

@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 
 # CLOCK TREE
 set macro_clock_pins [detach_macro_clocks $macro_clock_inverter]
+set partition_clock_pins [detach_partition_clocks $partition_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[clock_tree_limits $clock_sink_slew $clock_skew]
 puts "macro clock buffers: [hang_on_register_tree $macro_clock_pins $macro_clock_advance $macro_clock_buffer]"
@@ -20,6 +21,31 @@ detailed_placement
 # Port budgets now count from the mean arrival of the tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+estimate_parasitics -placement
+
+# PARTITION CLOCK FEEDS
+# A root buffer at each clock port, then a feed to every partition clock pin.
+set block [ord::get_db_block]
+foreach clock $partition_clocks {
+  set port [$block findBTerm $clock]
+  set root_location [nearest_row_point {*}[bterm_location $port]]
+  set root_net [feed_net "${clock}_feed_root_out"]
+  place_buffer "${clock}_feed_root" $feed_root_buffer [$port getNet] $root_net {*}$root_location
+  foreach {iterm pin_clock} $partition_clock_pins {
+    if {$pin_clock eq $clock} {
+      build_partition_feed $iterm $clock $root_net $root_location repeaters $feed_repeater \
+        [lindex $feed_last_buffers end] $feed_delay_buffer
+    }
+  }
+}
+detailed_placement
+
+# Each feed is trimmed to its targets, and the register trees wait for any feed that is late.
+balance_partition_feeds $partition_clocks partition_feed_targets $feed_delay_buffer $tree_delay_buffer \
+  $feed_last_buffers $feed_most_delays {estimate_parasitics -placement}
+keep_partition_feeds 1
+keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
+detailed_placement
 estimate_parasitics -placement
 
 # SETUP AND HOLD AT BOTH CORNERS
@@ -44,6 +70,7 @@ estimate_parasitics -placement
 write_stage_reports $build_dir/clock
 append_figure $build_dir/clock hold_buffers $hold_buffers
 append_clock_figures $build_dir/clock {core_clk ring_clk}
+append_partition_clock_figures $build_dir/clock $partition_clocks
 
 write_db $build_dir/clock.odb
 write_def $build_dir/clock.def

@@ -40,7 +40,13 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites $spacing
   }
 }
-cut_rows
+
+# Rows stop one row short of the partitions. The default halo of 2 um left the 3.24 um north
+# and south margins without rows, so the buffers at slice 3's egress pins and at the ingress
+# strip's outer pins went into the nearest channel, up to 140 um away across a partition. With
+# no halo, the rails at the partitions' edges lay on their obstructions.
+set partition_halo $row_height
+cut_rows -halo_width_x 0 -halo_width_y $partition_halo
 
 # The rows left in the west margin beside the partitions go too. Legalization put about 5,000
 # repeaters of the buses into that 3 um column, and their wires overflowed it by 900% at routing.
@@ -50,7 +56,8 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 0 -halo_width_y $partition_halo
 
 # PINS
 # Input i's pins lie right under the ingress partition's group for input i. Output j leaves

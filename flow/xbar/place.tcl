@@ -13,6 +13,18 @@ set_dont_use $dont_use_cells
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# PARTITION OUTPUTS
+set output_buffers [buffer_partition_outputs $partition_output_buffer $partition_output_reach]
+puts "partition output buffers: [llength $output_buffers]"
+
+# The north margin holds the buffers at slice 3's egress pins and at the credit inputs, and the
+# repair behind them, alone. The egress wires of the other slices then turn towards their die
+# pins in the channel below slice 3. With their port buffers in the margin, those turns left
+# 3,700 router violations there.
+set credit_buffers [buffer_inputs_at_pins egr_credit* $partition_output_buffer]
+set north_margin [list 0 [expr {[slice_origin_y 3] + $slice_height}] $die_width $die_height]
+puts "north margin cells: [llength [fence_instances north_margin $north_margin [concat $output_buffers $credit_buffers]]]"
+
 # SLEW, LOAD AND FANOUT
 estimate_parasitics -placement
 repair_design

@@ -15,7 +15,26 @@ set_dont_use $dont_use_cells
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
 global_route -congestion_report_file $build_dir/route.congestion.rpt {*}$route_congestion_option
+
+# PARTITION CLOCK FEEDS
+# The feeds' long wires move more from estimate to route than the tree's short ones, so the feeds
+# are trimmed again on the global routes before repair.
+set routed_update {
+  detailed_placement
+  global_route -end_incremental {*}$route_congestion_option
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+keep_partition_feeds 0
+estimate_parasitics -global_routing
+global_route -start_incremental
+balance_partition_feeds $partition_clocks partition_feed_targets $feed_delay_buffer $tree_delay_buffer \
+  $feed_last_buffers $feed_most_delays $routed_update
+global_route -end_incremental {*}$route_congestion_option
+keep_partition_feeds 1
+keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
 
 # SETUP AND HOLD AT BOTH CORNERS
 # Only the nets that repair changes are routed again, so the rest keep their routes.
@@ -30,6 +49,8 @@ global_route -end_incremental -congestion_report_file $build_dir/route.congestio
 estimate_parasitics -global_routing
 write_stage_reports $build_dir/route_global
 append_figure $build_dir/route_global hold_buffers [count_cells hold*]
+append_clock_figures $build_dir/route_global {core_clk ring_clk}
+append_partition_clock_figures $build_dir/route_global $partition_clocks
 
 # ANTENNAS
 repair_antennas
@@ -52,6 +73,42 @@ check_antennas
 extract_for_timing $platform_dir/rcx_patterns.rules
 read_sdc $sdc_file
 remove_fillers
+
+# PARTITION CLOCK FEEDS ON EXTRACTED WIRES
+# The tree's short wires come out 30 to 40 ps quicker on extraction than on either estimate, and
+# the feeds' long ones about as the global routes said, so each feed is trimmed once more before
+# hold repair. Only the nets beside the last buffers and the tree delays change, whose wires are
+# short enough to leave out of the timing until they are routed again.
+keep_partition_feeds 0
+global_route -start_incremental
+set block [ord::get_db_block]
+set touched {}
+foreach feed [balance_partition_feeds $partition_clocks partition_feed_targets $feed_delay_buffer \
+    $tree_delay_buffer $feed_last_buffers $feed_most_delays {}] {
+  lappend touched {*}[feed_tail_nets $feed]
+}
+foreach clock $partition_clocks {
+  lappend touched {*}[tree_delay_nets $clock]
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {_feed_(delay_[0-9]+|last)$|_tree_delay_[0-9]+$} [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+place_new_cells $new_cells
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental {*}$route_congestion_option
+keep_partition_feeds 1
+keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
+detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer {*}[route_time_limit $route_time_limit]
+extract_for_timing $platform_dir/rcx_patterns.rules
+read_sdc $sdc_file
 repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules $route_time_limit
 filler_placement $fill_cells
 global_connect
@@ -60,6 +117,8 @@ check_routes $build_dir/route.drc.rpt
 write_stage_reports $build_dir/route
 append_figure $build_dir/route hold_buffers [count_cells hold*]
 append_figure $build_dir/route router_violations [count_violations $build_dir/route.drc.rpt]
+append_clock_figures $build_dir/route {core_clk ring_clk}
+append_partition_clock_figures $build_dir/route $partition_clocks
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def

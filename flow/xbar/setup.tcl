@@ -3,6 +3,7 @@ foreach file {kit corners plane pins macros scan clock reports} {
   source $flow_dir/common/$file.tcl
 }
 source $::env(PNR_HOOKS)
+source $flow_dir/xbar/clock_feeds.tcl
 
 set design xbar
 set build_dir $::env(BUILD_DIR)
@@ -26,6 +27,38 @@ proc read_partitions {{corners {}}} {
   }
 }
 
+# Where the mean of a partition's registers lies between the earliest and the latest clock-tree
+# path of its views, measured on the routed partitions. The slice's earliest core clock sinks
+# are its memories, fed ahead of the registers, and two late ring registers set its latest ring
+# path. Measure again when a partition's tree changes.
+set partition_clock_share {
+  xbar_slice {core_clk 0.72 ring_clk 0.2}
+  xbar_ingress {core_clk 0.5 ring_clk 0.5}
+}
+
+# Mean latency of a partition's registers behind its clock pin, from its view at one corner.
+proc partition_clock_latency {module clock corner slew} {
+  global partitions build_dir partition_clock_share
+  set lib [file join [file dirname $build_dir] [dict get $partitions $module] views ${module}_$corner.lib]
+  lassign [view_clock_paths $lib $clock $slew] earliest latest
+  return [expr {$earliest + [dict get $partition_clock_share $module $clock] * ($latest - $earliest)}]
+}
+
+# Targets of a partition clock feed by corner: the mean arrival at the top's registers less the
+# partition's own latency.
+proc partition_feed_targets {feed} {
+  set iterm [dict get $feed pin]
+  set clock [dict get $feed clock]
+  set pin [get_pins "[[$iterm getInst] getName]/$clock"]
+  set slew [get_property $pin slew_max]
+  set module [[[$iterm getInst] getMaster] getName]
+  set targets {}
+  dict for {corner mean} [register_mean_arrivals $clock] {
+    dict set targets $corner [expr {$mean - [partition_clock_latency $module $clock $corner $slew]}]
+  }
+  return $targets
+}
+
 # OUTLINE
 set die_width $plane_width
 set die_height $plane_height
@@ -46,9 +79,12 @@ set tap_distance 25
 set place_density 0.60
 
 # CLOCK TREE
-# The partitions are sinks of the tree, balanced by the latency that their views give.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree reaches the top's registers alone. The partitions' clock pins are fed apart from it.
+# The partitions' own latency is 1.55 to 1.6 times as long at the slow corner as at the fast one,
+# and an LVT tree's about 1.7 times, so the tree and the delay in front of it are SLVT and the
+# feeds' delay buffers RVT, which brings the two corners closer together.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_sink_slew 60
 set clock_skew 0
 set hold_margin 10
@@ -59,12 +95,28 @@ set hold_buffer_percent 50
 set macro_clock_advance {}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_inverter INVx2_ASAP7_75t_L
+# Each partition clock pin has a feed of its own from the clock port, with a repeater in every
+# channel on the way, shared among the feeds that pass, and delay buffers before its last
+# buffer to trim it. The feeds' long wires keep to the two top layers, whose resistance is the
+# lowest, so that their delay moves less between estimate and route.
+set partition_clocks {core_clk ring_clk}
+set feed_root_buffer BUFx16f_ASAP7_75t_L
+set feed_repeater BUFx12_ASAP7_75t_L
+set feed_last_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set feed_delay_buffer BUFx2_ASAP7_75t_R
+set tree_delay_buffer BUFx2_ASAP7_75t_SL
+set feed_most_delays 24
+set feed_layers M6-M7
+
+# PARTITION OUTPUTS
+# A buffer on the row beside every partition output, since the views are timed for 5 fF there.
+set partition_output_buffer BUFx8_ASAP7_75t_L
+set partition_output_reach 2.0
 
 # ROUTING
-# The top does not route clean yet: the south margin under the ingress partition and the west
-# margin overflow at global routing even without a reserve. Global routing goes on with its
-# overflow and detailed routing stops after ten minutes, so that timing and the GDS can be
-# judged. Sign-off's routing check fails it until the floorplan changes.
+# Global routing goes on with whatever overflow it leaves, a few gcells since the margins have
+# rows, and detailed routing stops after ten minutes, so that timing and the GDS can always be
+# judged.
 set route_adjustments {M2 0.05 M3 0 M4 0 M5 0 M6 0 M7 0}
 set route_bottom_layer M2
 set route_congestion_option -allow_congestion
