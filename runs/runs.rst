@@ -137,5 +137,85 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - not judged
      - 0 markers, LVS clean
      - 4,158, 62.9%
+   * - 08 outline attempt
+     - 43e783f
+     - slice, rows of 7, 2 and 7
+     - global route probe
+     - +58.9 / +765.0 (placed)
+     - 0
+     - not judged
+     - 49,897
+     - not run
+     - 5,601, 39.0% placed
+   * - 08 outline attempt
+     - 43e783f
+     - slice, rows of 7, 2 and 7, 10 um wider
+     - global route probe
+     - +58.5 / +711.8 (placed)
+     - 0
+     - not judged
+     - 46,604
+     - not run
+     - 5,628, 35.6% placed
+   * - 08 outline attempt
+     - 43e783f
+     - slice, two rows, 149.04 um high
+     - global route probe
+     - +46.4 / +740.0 (placed)
+     - 0
+     - not judged
+     - 5,562
+     - not run
+     - 5,574, 31.1% placed
+   * - 09 top sign-off
+     - f9b1318
+     - top, layout of run 04
+     - whole sign-off, FAIL
+     - -304 (sign-off)
+     - not recorded
+     - +2.5 ps FF
+     - not judged
+     - 8,158 markers, 127 LVS shorts
+     - 3,061 (own cells)
+   * - 10 taller slice, first route
+     - 7f2e0dd
+     - slice
+     - GDS, whole sign-off FAIL
+     - +11.1 / +755.5
+     - 0
+     - +19.8 ps FF
+     - 91 after repair, at 15% and 10% reserve
+     - 0 router; sign-off DRC clean
+     - 7,089, 39.6%
+   * - 10 taller slice, second route
+     - b303e20
+     - slice
+     - GDS, views, whole sign-off
+     - +9.3 / +649.6
+     - 0
+     - +8.8 ps FF
+     - as above
+     - 0 router; sign-off DRC clean
+     - 6,157, 34.4%
+   * - 11 ingress, hold at FF alone
+     - b303e20
+     - ingress
+     - GDS, views
+     - +11.1 / +692.2
+     - 0
+     - +6.7 ps FF
+     - 0 at 25% reserve
+     - 0 router
+     - 3,193, 48.3%
+   * - 12 top with partition clock feeds
+     - 960f5c6
+     - top
+     - GDS
+     - -27.5 / +474.6
+     - -27.5
+     - +28.5 ps FF
+     - allowed, none left
+     - 0 router
+     - 4,204, 12.9% of the free core
 
-Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement.
+Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.
