@@ -66,7 +66,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Facing banks put 512 read-data pins in one 12.3 um band, against about 620 escape tracks, before the hold buffers.
      - Pin channels of at least 6 um, one bank of each facing pair mirrored about x, first 2:1 read-mux level in the channel.
      - Slice global-route congestion map and overflow count in runs/ at the first placement.
-     - placement probe 23,965 over and 4,855 router violations on the planned slice; 5,562 over on the taller strip (R14), route open
+     - placement probe 23,965 over and 4,855 router violations on the planned slice; on the taller strip (R14) 5,562 over and a clean route (runs/10)
    * - R10
      - high
      - Found at the first top placement, after the review: with each slice owning four consecutive outputs and the north pins spread evenly, every egress wire ran up to 220 um east-west before climbing 445 um, and the top missed the 0.6-cycle egress budget by 240 ps after repair.
@@ -84,17 +84,17 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Review of R10: the slices are identical, so only one slice's egress pins line up with its die pins; slice 0's wires run 447 um north and jog up to 54 um, against the 450 um that the egress budgets assumed, and slice 3's jogs share the 3.24 um north margin.
      - Budgets restated for 505 um (about 250 ps repeated, inside the slice's 650 ps output budget); north-margin congestion to be checked at the first top route.
      - Top placement (+52.6 ps on these paths); the first top route.
-     - open: the first top route missed by 339 ps on these paths, and the taller slices (R14) lengthen slice 0's wires to about 540 um
+     - the first top route missed by 339 ps on these paths; with the partition clock feeds and buffers at the slice pins the egress data meets at +4.6 ps on the taller floorplan, and the worst path is now ``egr_credit[8]`` down to slice 0 at -27.5 ps (flow, runs/12)
    * - R13
      - high
      - ``ring_rst_n`` alone is pulsed in mid-traffic, and the master sends an ECN threshold write in the first ring cycle after the release. The nodes' reset synchronizers still hold them for up to two cycles, so the write and any flits behind it are dropped while the master counts them as sent, and the plane runs on default thresholds. The ring had no ready, unlike the core ports.
      - ``ring_in_ready`` on the west edge, the AND of every partition's node being out of reset, falling at once with ``ring_rst_n``; a flit enters only with valid and ready high, and the top gates its first repeater with it.
      - Testbench run ``ring_ready``: minimum ring reset in mid-traffic, writes offered from the first cycle after the release, read back and seen in the marking of later cells; on the RTL before the fix the same case loses the writes.
-     - fixed in the RTL; bench run to land with the fix
+     - fixed: ``ring_ready`` passes at every level; on the RTL before the fix it failed with 12 errors, the header dropped at the ingress node (a flit at the second edge after the release was still served, which is why the older ``ring_reset`` run passed)
    * - R14
      - medium
      - The plan accepted a 1.93:1 outline as a listed miss before any attempt, while a listed miss needs three well-founded attempts; two rows of eight banks cannot get narrower, and reaching 2.2:1 by height alone drops the slice below 46%.
      - Three attempts at 46% (the planned slice routed; rows of 7, 2 and 7; the same 10 um wider) and a taller strip, recorded in runs/08-outline-attempts.rst; the slice is now 295.056 x 149.04 um and the die 2.09:1, and the slice's utilization (about 35%) is the listed miss instead.
      - Global-route probes of each attempt; the first route of the taller slice.
-     - outline within 5%; slice route open
+     - outline within 5%; the taller slice routes with no violations and passes routing, DRC and LVS at sign-off (runs/10)
 
