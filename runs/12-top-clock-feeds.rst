@@ -55,4 +55,16 @@ Flat timing and own checks
 Whole sign-off
 --------------
 
-VERDICT
+``signoff run signoff/xbar.toml`` at commit 960f5c6 on this layout, with the partitions' views and GDS of runs 10 and 11, 8 cores, 60 minutes, most of them in DRC:
+
+::
+
+    SIGNOFF FAIL xbar (not signed off): 24 passed; failed: placement, ir, slack, electrical, levels, record
+
+Passed among others: routing, DRC, LVS, structure, equiv, rtl, parasitics, power (658.6 mW for the plane), clocks, crossings, bench, gatesim (20 of 20), coverage, mutants. Run 09 had failed all of routing, DRC, LVS, structure, equiv, rtl, parasitics, power and gatesim. Hold passes (+17.5 ps at FF). The misses:
+
+- slack: ``setup/func/SS: -0.066729 ns ... u_slice0/row_part_occ[106] to g_row_adder[15].u_row_adder.row_total_occ[5]``, 35 of 9,349 endpoints, and ``output_setup/func/SS: -0.001843 ns``, ``u_slice0/egr_data[28]``. The flow read +4.0 ps on the row adder paths: on long M6 and M7 wires the router's extraction gives about half the delay of sign-off's, for nearly the same R and C.
+- electrical: ``slew/func/SS: 42 pins over; worst wire34142/A 0.905 ns``, on slice 3's ``ring_out_data``. The east strip holds no top cells, so the first repeater stands in a channel and the slice's pin drives the wire there and back.
+- ir: ``drop/VDD: 9.0516 % (at most 2.5), 63.4 mV at u_slice3``, VSS 7.83% at slice 0, fed at the 13 M9 pin shapes and with the partitions at their simulated power (the slices about 152 mW each). The top-only estimate of run 03, at the planned power and from bump points, had read 1.73% and 2.38%, so the M8 and M9 mesh needs rework.
+- placement: ``error legal: check_placement gave no verdict``. In sign-off's own session check_placement stops with ``vector::_M_range_check`` on the final database, which keeps the exclusive placement fence of the north margin. The flow's check_placement passes on the same database; the final database is to drop the fence.
+- levels: the partitions' own runs (runs 10 and 11) say FAIL. record: no row in runs/signoff.csv.

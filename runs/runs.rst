@@ -200,7 +200,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
    * - 11 ingress, hold at FF alone
      - b303e20
      - ingress
-     - GDS, views
+     - GDS, views, whole sign-off (record open)
      - +11.1 / +692.2
      - 0
      - +6.7 ps FF
@@ -210,7 +210,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
    * - 12 top with partition clock feeds
      - 960f5c6
      - top
-     - GDS
+     - GDS, whole sign-off FAIL (-66.7 ps setup at sign-off)
      - -27.5 / +474.6
      - -27.5
      - +28.5 ps FF
