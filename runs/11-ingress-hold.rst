@@ -54,4 +54,10 @@ Whole sign-off
 
 Every check passed but two. ir passed too (static drop 0.34% on VDD and 0.35% on VSS, within 0.5%), and failed only because its row in signoff/pending had nothing under it any more (``nothing fails under the pending row ingress:ir: remove the row``), so the row is gone. record is open, since runs/signoff.csv has no row for the ingress partition yet. Among the passes: routing, DRC, LVS, parasitics, equiv, rtl, slack (setup +13.8 ps, hold +6.1 ps), electrical, clocks, power (13.4 mW), gatesim and mutants. So the delay cells passed DRC, LVS, gatesim and equivalence.
 
-Not run: a whole run with ``--record``, which would write the partition's row of runs/signoff.csv.
+A second whole run, at commit 0fe7980 with ``--record`` and the ingress rows gone from signoff/pending, 14 minutes on 8 cores, on the same layout:
+
+::
+
+    SIGNOFF PASS ingress: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+It wrote the partition's row of runs/signoff.csv: setup +13.8 ps, hold +6.1 ps, 13.4 mW, 3,174 um2 of cells. The ingress partition is signed off on this layout.

@@ -200,7 +200,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
    * - 11 ingress, hold at FF alone
      - b303e20
      - ingress
-     - GDS, views, whole sign-off (record open)
+     - GDS, views, whole sign-off PASS
      - +11.1 / +692.2
      - 0
      - +6.7 ps FF
