@@ -48,13 +48,13 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Cores sized from synthesis area land at 55 to 75% against 46%, since routing adds 8 to 24% and the bank inputs need about five hold buffers each.
      - Cores sized from a post-route estimate; bank clock pins on the register tree and falling-edge launch ahead of hold buffers.
      - First placement and clock-tree run of each partition, with measured utilization and hold-buffer count in runs/.
-     - slice 3,765 hold buffers after the tree, 45.4% routed; ingress 62.9% routed, open
+     - with hold repaired at FF alone: slice 6,152 hold cells, 34.4% routed; ingress 2,840 and 48.3% (runs/10, 11)
    * - R7
      - high
      - A slice draws about 2.8 W/mm2, so the top's drop over a slice is 2.3% at best against a 2.0% share.
      - IR limit split 2.5% top and 0.5% partitions; several feed points under each pad; reserved M7 via columns to partition supply pins.
      - Top-only IR run on the first top floorplan; ir at each level in the first full sign-off.
-     - top-only 1.73% and 2.38%; partition runs open
+     - sign-off on the taller floorplan: ingress 0.35% (passes), slice 1.51% at the timestamp macros, top 9.05% with the partitions at their simulated power; open (runs/10 to 12)
    * - R8
      - medium
      - A height of 627 um over a width of 320 um gives about 2.0:1, not 2.2:1, and the stack leaves nothing to tune.
