@@ -31,8 +31,11 @@ proc repair_routed_hold {margin rules seconds {hold_options {}}} {
 }
 
 # Setup repair alone on extracted wires, with routing and extraction again after each round.
-proc repair_routed_setup {rules seconds} {
+# Each round also repairs slew and capacitance, on the buffers it has just added too; the slew
+# margin, in percent of each limit, is kept in hand for sign-off's extraction.
+proc repair_routed_setup {rules seconds {slew_margin 0}} {
   repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin] \
     -route_args [list -droute_time_limit $seconds]
 }
 
