@@ -71,3 +71,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_port_gbps"      # FIGURE port_gbps from the workload run
 min = 64.0
+
+# OUTLINE, FROM RTL FREEZE
+# Slices at 46% and the ingress partition at 48% on the routed cell areas at freeze, with the
+# top's channels, margins and east strip: about 196,000 um2 for either slice shape.
+[[goal]]
+figure = "die_area_um2"
+max = 198000

@@ -14,11 +14,22 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# MACRO GRID
-# Bank and timestamp supplies are M4 bars, reached by the M5 straps that cross them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+# MACRO GRIDS
+# Bank and timestamp supplies are M4 bars across the whole macro. With only the core's M5 straps
+# at 5.4 um, a timestamp macro (8.36 um wide) was fed at one or two points of each bar, and
+# sign-off read 1.51% of static drop there (runs/10). Each macro gets M5 straps of its own over
+# its width, joined to its bars below and to the core's M6 straps above: five pairs over a
+# timestamp macro, and twice the core's pitch over a bank.
+define_pdn_grid -name stamps -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_stripe -grid stamps -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.6
+add_pdn_connect -grid stamps -layers {M4 M5}
+add_pdn_connect -grid stamps -layers {M5 M6}
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_64x256 \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 

@@ -52,7 +52,9 @@ check_antennas
 extract_for_timing $platform_dir/rcx_patterns.rules
 read_sdc $sdc_file
 remove_fillers
-repair_routed_setup $platform_dir/rcx_patterns.rules $route_time_limit
+# Its buffers took the slew of 54 pins up to 398 ps at sign-off (runs/10), so each round
+# repairs slew with the margin of global routing.
+repair_routed_setup $platform_dir/rcx_patterns.rules $route_time_limit 20
 filler_placement $fill_cells
 global_connect
 check_antennas
