@@ -282,11 +282,11 @@ Every macro stands behind a wrapper: ``xbar_sram_sp_64x256`` (single port, ``fak
 Floorplan
 ---------
 
-ASAP7's M7 runs north-south and M8 is power, so the top routes only north-south over a partition. Every slice needs all four buses, about 1,100 wires, and a channel of 12 um holds far fewer east-west tracks. So the slices are stacked in one column, and the buses rise over them on M7, on the top's two-thirds of the M7 tracks. Data flows south to north: the ingress partition on the south edge, the spine channel with the bus registers, slice 0 to slice 3, and egress pins on the north edge. The row adders sit in the middle channel. Clocks, resets, time, ring in and scan enter on the west and ring out leaves on the east. An east strip of at least 6% of the width plus 3 um holds no top logic, only straps, the ring-out route and fill, so that the narrowed revision cuts it away unchanged.
+ASAP7's M7 runs north-south and M8 is power, so the top routes only north-south over a partition. Every slice needs all four buses, about 1,100 wires, and a channel of 12 um holds far fewer east-west tracks. So the slices are stacked in one column, and the buses rise over them on M7, on the top's two-thirds of the M7 tracks. Data flows south to north: the ingress partition on the south edge, the spine channel with the bus registers, slice 0 to slice 3, and egress pins on the north edge. The row adders sit in the middle channel. Clocks, resets, time, ring in and scan enter on the west and ring out leaves on the east. An east strip of at least 6% of the width plus 3 um holds no top logic, only straps, the ring-out route and fill, so that the narrowed revision cuts it away unchanged. The only exception lies in the 3 um that the narrowed revision keeps: a column of rows 2.65 um wide beside slice 3's ring-out pins holds the buffers at those pins.
 
 Output o of every slice leaves the slice's north edge along bus column o, so the die's north pins of plane outputs 4o to 4o + 3 (slices 0 to 3) share the width of column o, a quarter each. The outputs then run 0 to 15 west to east. The slices are identical, so a slice's output-o pins spread over the whole column while each die group takes a quarter of it, and an egress wire rises north with a jog of up to 54 um in a channel or in the north margin. Slice 0's wires are the longest, about 486 um north plus the jog with the 149.04 um slices, so up to 540 um, which at 0.5 ps a um is about 20 ps over the 250 ps that the egress budgets planned for the wire. A first placement with each slice owning four consecutive outputs, and the pins spread evenly, sent up to 220 um of every egress wire east-west through the channels and missed the 0.6-cycle budget by about 240 ps.
 
-In a slice, two rows of eight banks face each other across a central logic strip, row 0 on the south. The banks form facing pairs with their pin edges across pin channels of at least 6 um, and the second bank of each pair is also mirrored about x, so that the read-data pin bands of the two banks sit at different heights (finding R9). The first 2:1 level of the read multiplexer sits in the pin channel. Bus k runs over banks 2k and 2k+1 in both rows. The logic strip holds the timestamp macros, one above each bus column, the queue state, the arbiters and the read multiplexers.
+In a slice, two rows of eight banks face each other across a central logic strip, row 0 on the south. The banks form facing pairs with their pin edges across pin channels of at least 6 um, and the second bank of each pair is also mirrored about x, so that the read-data pin bands of the two banks sit at different heights (finding R9). The first 2:1 level of the read multiplexer was to sit in the pin channel, but synthesis flattens the multiplexer: only banks 0 and 1 share a two-input cell, and the other first-level cells each combine three banks, so the read data of a bank pair crosses the strip unmerged (runs/13-strip-column.rst). Bus k runs over banks 2k and 2k+1 in both rows. The logic strip holds the timestamp macros, one above each bus column, the queue state, the arbiters and the read multiplexers.
 
 Sizes and margins
 -----------------
@@ -303,8 +303,9 @@ The outline and the slices' 46% pull against each other. With two bank rows the 
 - Rows of seven banks on the south and north edges and two in the strip give 275 x 147 um and 2.21:1 at 46%, but global routing overflowed twice as much as on the planned slice (49,897 tracks against 23,965 at a 25% reserve), mostly on M6, because one bus column's four banks and its pins crowd the east end.
 - The same arrangement 10 um wider, at about 40%, still overflowed by 46,604, so the arrangement and not the density was at fault.
 - Two rows with the strip grown to 53.3 um (149.04 um high) overflowed by 5,562.
+- Rows of seven laid out from bus 3's data flow, with all four of its banks on one full-height pin channel at the east end and pockets of rows beside it for its registers, give 274.32 x 143.64 um, a die of about 298.7 x 650.16 um (2.18:1, about 194,200 um2) at 46%, and overflowed by 58,657 against 6,244 for the taller slice on the same flow (runs/13-strip-column.rst). Every wire of bus 3 crosses a wall of banks where only M6 is left.
 
-So we keep two bank rows and give the strip its height from the outline: the slice is 295.056 x 149.04 um. It meets the outline within the 5% that we allowed and routes with less congestion than any 46% slice we tried, and the slice's utilization of about 35% stands as a listed miss against 46%, with this cause. Two columns of two slices would also reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
+So we keep two bank rows and give the strip its height from the outline: the slice is 295.056 x 149.04 um. It meets the outline within the 5% that we allowed and routes with less congestion than any 46% slice we tried, and the slice's utilization of about 34% stands as a listed miss against 46%, with this cause. The die's area, 215,640 um2, misses the outline goal of at most 198,000 um2 for the same reason. Two columns of two slices would also reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
 
 Timing budgets across levels, one cycle of 1.0 ns each unless stated:
 
