@@ -34,6 +34,7 @@
       "+test=r1",
       "+test=r2",
       "+test=r5",
+      "+test=stale_ties",
       "+test=ring",
       "+test=ring_ready"
     ]

@@ -23,7 +23,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - medium
      - Output 9 gets no egress credit for 40,000 or 70,000 cycles. Bare 16-bit stamps make a 40,000-cycle-old head lose to a fresh one, and after 2^16 cycles it looks 4,464 cycles old and reports that sojourn.
      - Age test at every head load, background scan, stale from 2^14, two checkpoint counts per queue moved every 2^14 cycles, stale cells oldest, sojourn saturates.
-     - Testbench run ``r2``: one output stalled 40,000 cycles and another 70,000, two backlogged inputs and a fresh third, grant order and sojourn checked.
+     - Testbench run ``r2``: one output stalled 40,000 cycles and another 70,000, two backlogged inputs and a fresh third, grant order and sojourn checked. Testbench run ``stale_ties``: stale heads of every input at every output, released one credit at a time, ties on equal and on different NLB inside every bus group of every slice.
      - bench run passes: stale heads first, 0xFFFF sojourn
    * - R3
      - high

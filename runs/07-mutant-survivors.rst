@@ -26,4 +26,4 @@ What each survivor changes, and why no port shows it yet:
 - ECN product register (top 99): survived 23,000 exact mark checks with occupancy jumps. Only a change of ECN_MIN or ECN_SLOPE inside the two cycles could show it, and the interface leaves that timing free.
 - Clock-gate enables (top 93, 96): 93 only adds idle loads of the row read register; 96 changes ``egr_data`` while ``egr_valid`` is low, which the interface leaves undefined.
 - Loaded flag and copy register (slice 11, ingress 6 and 106): the core copies survive a core reset, so a skipped or early reload is invisible except as an earlier ``ing_ready``, whose timing is free within 200 cycles.
-- Not explained yet: slice 18 (TEL_DEPTH bit 1, although every telemetry depth and ECN mark is checked exactly), ingress 18 (the ring node's reset stuck at 1, although every ring check passes) and slice 3 (NLB bit 1 of input 8 in a stage A pair, which needs a stale tie inside one input group with equal NLB). These need better tests.
+- Slice 3, slice 18 and ingress 18 are explained in runs/14-three-survivors.rst. Slice 3 is now caught by the testbench run ``stale_ties``. Slice 18 inverts bit 1 of the depth register at every edge, which reads right four edges after each load, so only a ``time_now`` that skips could show it. Ingress 18 holds the ring side's pending flag at 1, which delays the TEL_FORCE copy within the interface's 32 ring cycles.

@@ -468,6 +468,8 @@ package xbar_ref_model_pkg;
     int marks_seen;
     int_list grant_log[PORTS];                  // input and age of each grant, when logging
     bit grant_logging[PORTS];
+    int stale_ties[SLICES][BUSES];              // stale heads of one bus group with equal NLB
+    int stale_nlb_orders[SLICES][BUSES];        // stale heads of one bus group with different NLB
 
     function new(config_history history);
       settings = history;
@@ -527,6 +529,12 @@ package xbar_ref_model_pkg;
       for (int j = 0; j < PORTS; j++) begin
         ecn_cells[j] = 0;
         ecn_marked[j] = 0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < BUSES; m++) begin
+          stale_ties[s][m] = 0;
+          stale_nlb_orders[s][m] = 0;
+        end
       end
       flush();
     endfunction
@@ -851,7 +859,29 @@ package xbar_ref_model_pkg;
                                      grant_cycle, k, grant_cycle - head.arrival, head_low, head_high));
         end else if (must_beat(granted, head, grant_cycle)) begin
           order_decided++;
+          note_stale_order(granted, head, output_port, grant_cycle);
         end
+      end
+    endfunction
+
+    // A decided grant between two stale heads of one bus group, whose NLB held still over the window,
+    // is settled in stage A by the NLB compare of the pair
+    function void note_stale_order(xbar_cell granted, xbar_cell head, int output_port, longint grant_cycle);
+      int granted_low;
+      int granted_high;
+      int head_low;
+      int head_high;
+      bit granted_known;
+      bit head_known;
+      if (granted.source / 4 != head.source / 4) return;
+      if (grant_cycle - granted.arrival < STALE_SURE_AGE || grant_cycle - head.arrival < STALE_SURE_AGE) return;
+      range_of(1, granted.source, grant_cycle - NLB_WINDOW, grant_cycle - 1, era, granted_low, granted_high, granted_known);
+      range_of(1, head.source, grant_cycle - NLB_WINDOW, grant_cycle - 1, era, head_low, head_high, head_known);
+      if (!granted_known || !head_known || granted_low != granted_high || head_low != head_high) return;
+      if (granted_low == head_low) begin
+        stale_ties[slice_of(output_port)][granted.source / 4]++;
+      end else begin
+        stale_nlb_orders[slice_of(output_port)][granted.source / 4]++;
       end
     endfunction
 

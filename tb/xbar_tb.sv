@@ -8,6 +8,8 @@ module xbar_tb;
   localparam int CORE_RESET_MIN = 40;
   localparam int RING_RESET_MIN = 8;
   localparam int EGRESS_READY_LIMIT = 5;
+  localparam int TIE_CELLS = 2;                 // cells of every queue in the stale tie run
+  localparam int TIE_SPACING = 20;              // cycles between its single egress credits
 
   // DUT PORTS
   logic                       core_clk;
@@ -1454,6 +1456,78 @@ module xbar_tb;
     end
   endfunction
 
+  // Stale ties inside the bus groups. Every input parks two cells in each of the 16 queues behind
+  // stalled outputs, so all heads are stale when the stall ends and every input starts with an NLB of
+  // 32. The outputs then get one egress credit at a time, in a new random order each round, far enough
+  // apart that each grant sees settled NLB. Each grant must go to the stale head with the largest NLB,
+  // then the lowest input number, so the NLB compares inside each group meet both ties and differences
+  // of one cell as the NLB come down from 32.
+  task automatic test_stale_ties();
+    int order[$];
+    bit filling;
+    traffic(0);
+    tel_rate = 500;
+    ect_rate = 0;
+    downstream(0, 1000);
+    for (int j = 0; j < PORTS; j++) begin
+      stalled[j] = 1;
+    end
+    bring_up();
+
+    // two cells in every queue, then the stall
+    for (int n = 0; n < TIE_CELLS; n++) begin
+      for (int j = 0; j < PORTS; j++) begin
+        for (int i = 0; i < PORTS; i++) begin
+          send_cells(i, (i + j) % PORTS, 1);
+        end
+      end
+    end
+    filling = 1;
+    while (filling) begin
+      @(core_tick);
+      filling = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (directed[i].size() > 0 || beat_left[i] > 0) filling = 1;
+      end
+    end
+    run(STALE_SURE_AGE + 100);
+
+    // one credit at a time, each round in a new order
+    for (int round = 0; round < TIE_CELLS * PORTS; round++) begin
+      order.delete();
+      for (int j = 0; j < PORTS; j++) begin
+        if (waiting_cells(j) > 0) order.push_back(j);
+      end
+      for (int n = order.size() - 1; n > 0; n--) begin
+        int k;
+        int swap;
+        k = rng.below(n + 1);
+        swap = order[n];
+        order[n] = order[k];
+        order[k] = swap;
+      end
+      foreach (order[n]) begin
+        grow_downstream(order[n], capacity[order[n]] + 1);
+        run(TIE_SPACING);
+      end
+    end
+
+    // reach: both kinds of tie in every group of every slice
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < BUSES; m++) begin
+        bench_log::note($sformatf("slice %0d, inputs %0d to %0d: %0d stale ties on equal NLB and %0d on NLB one or more apart",
+                                  s, 4 * m, 4 * m + 3, plane.stale_ties[s][m], plane.stale_nlb_orders[s][m]));
+        if (plane.stale_ties[s][m] == 0) begin
+          bench_log::error($sformatf("slice %0d decided no stale tie inside inputs %0d to %0d on equal NLB", s, 4 * m, 4 * m + 3));
+        end
+        if (plane.stale_nlb_orders[s][m] == 0) begin
+          bench_log::error($sformatf("slice %0d decided no stale tie inside inputs %0d to %0d on different NLB", s, 4 * m, 4 * m + 3));
+        end
+      end
+    end
+    drain_all(3000);
+  endtask
+
   task automatic ecn_settings(int pattern, int writes);
     // pattern selects the outputs that mark, and writes the number of writes to each register
     for (int j = 0; j < PORTS; j++) begin
@@ -1846,6 +1920,7 @@ module xbar_tb;
       "workload":   cycle_limit = 6000;
       "r2":         cycle_limit = 79000;
       "r5":         cycle_limit = 30000;
+      "stale_ties": cycle_limit = 32000;
       "random":     cycle_limit = 26000;
       default:      cycle_limit = 20000;
     endcase
@@ -1878,6 +1953,7 @@ module xbar_tb;
       "r1":         test_r1();
       "r2":         test_r2();
       "r5":         test_r5();
+      "stale_ties": test_stale_ties();
       "ring":       test_ring();
       "ring_ready": test_ring_ready();
       default:      bench_log::error($sformatf("unknown test %s", test_name));
