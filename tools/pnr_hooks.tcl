@@ -47,3 +47,14 @@ proc check_routes {report} {
 proc keep_nets_on_layers {names layers} {
   set_net_routing -layers $layers [get_nets $names]
 }
+
+# Small edits of a routed design: the session opens before them, and afterwards the changed cells
+# are placed and their nets routed and extracted again. Returns the router's figures.
+proc begin_edits {} {
+  follow_edits
+}
+
+proc route_edits {rules seconds} {
+  follow_edits -detailed -route_args [list -droute_time_limit $seconds] \
+    -extract_args [list -ext_model_file $rules]
+}
