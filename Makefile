@@ -69,12 +69,10 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 # Stages after placement: each reads the one before it.
 stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(LEVEL_TCL_$(1)) $(addprefix flow/$(1)/,setup.tcl $(addsuffix .tcl,$(2))) tools/tools.mk $(PNR_HOOKS)
 
-# Scripts of the routing stage, each in a session of its own. The partitions repair hold last,
+# Scripts of the routing stage, each in a session of its own. Every level repairs hold last,
 # in a session of the fast corner alone.
-ROUTE_STEPS := route
-ROUTE_STEPS_ingress := route hold
-ROUTE_STEPS_slice := route hold
-route_steps = $(or $(ROUTE_STEPS_$(1)),$(ROUTE_STEPS))
+ROUTE_STEPS := route hold
+route_steps = $(ROUTE_STEPS)
 
 $(BUILD)/%/scan.stamp: $(BUILD)/%/place.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,scan),$(PNR_VERSION))
@@ -86,7 +84,7 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/clock.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)),$(PNR_VERSION))
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb flow/common/gds.py FORCE
-	$(call refresh_stamp,$^ $(ABSTRACTS_$*) $(FLOW_COMMON) $(LEVEL_TCL_$*) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
+	$(call refresh_stamp,$(filter-out FORCE,$^) $(ABSTRACTS_$*) $(FLOW_COMMON) $(LEVEL_TCL_$*) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD)/xbar/floorplan.stamp $(BUILD)/xbar/place.stamp: $(ABSTRACTS_xbar)
 $(BUILD)/xbar/scan.stamp $(BUILD)/xbar/clock.stamp $(BUILD)/xbar/route.stamp: $(ABSTRACTS_xbar)
@@ -140,8 +138,11 @@ $(BUILD)/%/clock.odb: $(BUILD)/%/clock.stamp
 	$(call stage_timing,clock)
 
 # ROUTING
+# The routed ECO, the same stage at every level, comes last.
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(foreach step,$(call route_steps,$*),$(call run_stage,$(step));)
+	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
 	$(call stage_timing,route)
 
 # FINAL DATABASE AND GDS
@@ -206,12 +207,21 @@ check-floorplan-bad: $(BUILD)/slice/place.odb
 	done
 
 # TOP POWER
-# Static drop of the top's mesh with the partitions at their planned power.
+# Static drop of the top's mesh with the partitions at their sign-off power, in OpenROAD's
+# analysis as sign-off runs it, on the placed DEF.
 .PHONY: ir-xbar pictures
 ir-xbar: $(BUILD)/xbar/place.odb
-	BUILD_DIR=$(BUILD)/xbar SDC_FILE=$(call sdc_of,xbar) $(PNR_RUN) flow/xbar/ir.tcl > $(BUILD)/xbar/ir.log 2>&1 \
-	  || { tail -20 $(BUILD)/xbar/ir.log; exit 1; }
+	BUILD_DIR=$(BUILD)/xbar SDC_FILE=$(call sdc_of,xbar) openroad -exit -no_splash -threads $(THREADS) \
+	  flow/xbar/ir.tcl > $(BUILD)/xbar/ir.log 2>&1 || { tail -20 $(BUILD)/xbar/ir.log; exit 1; }
 	cat $(BUILD)/xbar/ir.rpt
+
+# HOLD CELLS BY PATH KIND
+.PHONY: hold-groups
+hold-groups: $(addprefix hold-groups-,$(LEVELS))
+hold-groups-%: $(BUILD)/%/route.odb
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) scripts/hold_groups.tcl > $(BUILD)/$*/hold_groups.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/hold_groups.log; exit 1; }
+	cat $(BUILD)/$*/hold_groups.rpt
 
 # PICTURES
 # Standard cells vanish below a pixel, so the picture is drawn four times as wide and scaled down.
@@ -271,10 +281,11 @@ ci-equiv: $(BUILD)/slice/scan.odb
 
 # Each level's constraints against its limits on its placed layout, every mode and corner.
 EARLY_DIR := $(BUILD)/signoff-early
+EARLY_JOBS ?= 6
 ci-early: $(addprefix ci-early-,$(LEVELS))
 ci-early-slice ci-early-ingress: ci-early-%: $(BUILD)/%/place.odb FORCE
 	mkdir -p $(EARLY_DIR)
-	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
+	signoff run signoff/$*.toml -j $(EARLY_JOBS) --early $(BUILD)/$*/place.def --out $(EARLY_DIR)/$* > $(EARLY_DIR)/$*.log 2>&1 \
 	  || { tail -30 $(EARLY_DIR)/$*.log; exit 1; }
 	tail -5 $(EARLY_DIR)/$*.log
 
@@ -282,7 +293,7 @@ ci-early-slice ci-early-ingress: ci-early-%: $(BUILD)/%/place.odb FORCE
 # placed partitions' views.
 ci-early-xbar: $(BUILD)/xbar/synth.v $(call placed_views_of,slice) $(call placed_views_of,ingress) FORCE
 	mkdir -p $(EARLY_DIR)
-	signoff run signoff/xbar.toml -D partition_views=views-place --early $< --out $(EARLY_DIR)/xbar \
+	signoff run signoff/xbar.toml -j $(EARLY_JOBS) -D partition_views=views-place --early $< --out $(EARLY_DIR)/xbar \
 	  > $(EARLY_DIR)/xbar.log 2>&1 || { tail -30 $(EARLY_DIR)/xbar.log; exit 1; }
 	tail -5 $(EARLY_DIR)/xbar.log
 

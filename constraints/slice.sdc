@@ -47,6 +47,10 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Outputs keep the cells' own slew limit. Without it the ring outputs, which cross the whole
+# slice from the ring node to the east edge on a relaxed clock, left with up to 675 ps of slew
+# at 5 fF, and the top's wires behind them reached 1.6 ns (runs/16).
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

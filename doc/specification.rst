@@ -342,6 +342,102 @@ Timing budgets across levels, one cycle of 1.0 ns each unless stated:
 
 Power is about 0.45 W: 64 banks at 3.5 mW, 16 timestamp macros at 1.5 mW, and the logic, so a slice draws about 2.8 W/mm2. The IR-drop limit of 3% per rail is shared as 2.5% in the top's mesh and 0.5% in each partition, since their drops add (finding R7). The top's M8 and M9 mesh is fed at several points on the straps under each bump pad (50 um pitch), and via columns from M8 down to every partition's M6 supply pins are reserved on M7 out of the top's two-thirds.
 
+Top power grid
+--------------
+
+The partitions' supply pins are their M6 straps, 0.288 um wide at 5.4 um per rail, running the full width of each partition. The top reaches them with M7 via columns from a mesh of M8 and M9, and its M9 straps are the plane's supply pins. Sign-off's static analysis feeds each rail along those M9 pins and draws each partition's whole current from the middle of every one of its M6 supply pins, at x = 150.984 um for the slices and x = 160.488 um for the ingress partition. Every pin so carries its share along M6 from the nearest via column of its rail to that point, and we size the grid for this path. On the first grid the nearest VDD column stood 5.29 um east of the slices' pin middle, and that piece of M6 alone took about 40 of the 63.4 mV that sign-off read (9.05%, runs/12).
+
+The currents are those of the partitions' own sign-off workloads at 0.70 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - power
+     - current
+     - M6 pins per rail
+     - current per pin
+   * - slice
+     - 151.8 mW
+     - 216.9 mA
+     - 28
+     - 7.75 mA
+   * - ingress
+     - 13.4 mW
+     - 19.1 mA
+     - 4
+     - 4.79 mA
+
+The grid puts a column pair right beside each pin middle, M9 straps beside each pair, and an M8 strap of each rail near every slice pin:
+
+- M7: straps 0.544 um wide, in pairs 0.096 um apart at a pitch of 12.5 um, placed so that one pair stands 0.32 um either side of the slices' pin middle. One more pair stands the same way about the ingress partition's pin middle, and another 1 um inside the east end of the rows. Each crossing with a partition pin has 28 V6 cuts (4 x 7 at 0.078 um), and each crossing with M8 has 147 V7 cuts (21 x 7).
+- M8: straps 1.6 um wide, 30 pairs in the 160.92 um of a slice and its channel (a pitch of 5.364 um), so every slice sees them at the same place. The slice's VSS pins lie 0.384 um below its VDD pins and the two M8 straps of a pair 2.682 um apart, so the VDD strap is set 1.149 um above the middle VDD pin row and the VSS strap as far below a VSS pin. Against the pins' 5.4 um the pitch drifts 0.036 um a pin, so no pin is more than 1.64 um from the centre of a strap of its rail, or 0.84 um from its edge.
+- M9: straps 1.6 um wide at 25 um per rail, all of them pins. A VDD strap stands 1.3 um west and a VSS strap 1.3 um east of the slices' pin middle (1.0 um apart, the spacing for straps over 1 um wide), and another pair beside the ingress columns, 13 straps per rail. Each crossing with M8 has 196 V8 cuts (14 x 14 at 0.114 um).
+
+The path of one slice pin's share, at 0.38 ohm a square on M6 and 0.40 on M7 to M9, 8.2 ohm a cut on V6 and V7 and 6.3 on V8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - length or cuts
+     - resistance
+     - drop at 7.75 mA
+   * - M6, pin middle to the column
+     - 0.32 um
+     - 0.42 ohm
+     - 3.3 mV
+   * - V6
+     - 28 cuts
+     - 0.29 ohm
+     - 2.3 mV
+   * - M7, pin to the edge of the M8 strap
+     - 0.35 um on average, 0.84 at most
+     - 0.26 ohm
+     - 2.0 mV
+   * - V7
+     - 147 cuts
+     - 0.06 ohm
+     - 0.4 mV
+   * - M8, M9 strap to the column
+     - 0.98 um
+     - 0.25 ohm
+     - 1.9 mV
+   * - V8
+     - 196 cuts
+     - 0.03 ohm
+     - 0.2 mV
+   * - total
+     -
+     - 1.31 ohm
+     - 10.1 mV (1.45%)
+
+The 28 pins of a slice share one supply point in the analysis, so the slice's drop is 216.9 mA through 1.31 / 28 ohm, the same 10.1 mV. The ingress partition's pins take the same M6, V6 and M8 steps at 4.79 mA, and its VDD pins lie under M8 VDD straps, which gives 5.0 mV. Its VSS pins lie about 1.3 um from the edge of an M8 VSS strap, and 0.96 ohm of M7 more gives 9.6 mV (1.4%).
+
+The top's own cells hang on the M1 and M2 rails of their rows, 0.018 um wide and about 28 ohm a um together. A rail is fed only where an M7 column crosses it, through a via stack of about 20 ohm, of which the single V5 cut takes 11.8. The rows beside the partitions hold a buffer for every partition pin. With column pairs 25 um apart sign-off read 31 to 37 mV in those rows, which a rail current of about 0.29 mA per 25 um explains (25 mV on the rail and 6 mV in the stacks), and 67 mV at the rows' east end, 23 um past the last pair. The first grid's cells had dropped up to 43.8 mV there too, 17 um past its last pair, behind the slices' 63.4 mV. At 12.5 um a rail segment carries half the current over half the length, which gives 6.3 mV on the rail and 2.8 mV in the stacks, 9.1 mV (1.3%) in all. The pair at the east end leaves no rail more than 1.3 um past a column.
+
+Sign-off on routed tops, with the partitions' routed views, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - first grid (runs/12)
+     - 9.05%, 63.4 mV at ``u_slice3``
+     - 7.83% at ``u_slice0``
+   * - this grid with M7 pairs 25 um apart
+     - 9.61%, 67.2 mV at a buffer at the rows' east end
+     - 8.08%, same place
+   * - this grid
+     - 1.64%, 11.5 mV at a buffer beside slice 1
+     - 1.63%, 11.4 mV at a buffer beside slice 2
+
+On this grid the slices read 6.8 mV (0.97%) on VDD and 6.3 mV on VSS, and the ingress partition 2.2 and 4.3 mV. ``make ir-xbar`` runs the same analysis on the placed top and reads 9.03% and 7.82% on the first grid, and 0.98% and 0.91% on this one. It gives the partitions' share exactly, but its top cells have neither the buffers that routing adds nor the workload's activity, so it misses the rails' drop.
+
+Straps of any allowed M7 width cover some of the chip's tracks (every third M7 track). This grid's 56 M7 straps cover 184 of the 1,672 chip tracks (11%), against 86 for the first grid's 26.
+
 Narrowed revision
 -----------------
 

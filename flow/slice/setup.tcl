@@ -39,10 +39,10 @@ set channel_density 25
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_slew 60
-# Without a bound the tree builder spends skew on setup: the placed tree had 19.3 ps of skew at
-# the registers, short register-to-register and scan paths met about 30 ps of it after routing,
-# and took 6,285 hold cells. At 15 ps the tree is balanced to 6.7 ps.
-set clock_skew 15
+# The tree builder may spend skew on setup. Bounded at 15 ps, the tree came out balanced to
+# 6.7 ps, but the routed slice took about as many hold cells (5,734 against 5,809), lost 20 ps
+# of setup and left port registers 53 ps from the mean arrival at sign-off (runs/16).
+set clock_skew 0
 # Hold is met without margin before routing, and again with a small one after routing, with the
 # fast corner alone as sign-off times it. A routed margin of 30 ps with both corners loaded took
 # 17,508 hold buffers on this slice.

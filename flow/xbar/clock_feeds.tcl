@@ -508,7 +508,7 @@ proc buffer_inputs_at_pins {pattern master_name} {
       $iterm disconnect
       $iterm connect $inner
     }
-    lappend buffers [place_buffer "${plain}_port_buffer" $master_name $net $inner {*}[nearest_row_point {*}[bterm_location $bterm]]]
+    lappend buffers [place_buffer "${plain}_pin_buffer" $master_name $net $inner {*}[nearest_row_point {*}[bterm_location $bterm]]]
   }
   return $buffers
 }

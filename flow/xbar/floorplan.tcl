@@ -25,7 +25,14 @@ for {set s 0} {$s < 4} {incr s} {
 # The east strip takes no top cells, so the rows stop at its west edge.
 set dbu [$block getDbUnitsPerMicron]
 set strip_x [expr {round($east_strip_low * $dbu)}]
+set ring_column_low [expr {round(([slice_origin_y 3] + $row_margin + $bank_height) * $dbu)}]
+set ring_column_high [expr {round(([slice_origin_y 3] + $slice_height - $row_margin - $bank_height) * $dbu)}]
+set ring_column_rows {}
 foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $ring_column_low && [$box yMax] <= $ring_column_high} {
+    lappend ring_column_rows [list [$row getName] [$row getSite] [lindex [$row getOrigin] 1] [$row getOrient] [$row getSpacing]]
+  }
   if {[[$row getBBox] xMax] <= $strip_x} {
     continue
   }
@@ -55,6 +62,19 @@ foreach row [$block getRows] {
   if {[[$row getBBox] xMax] <= $margin_x} {
     odb::dbRow_destroy $row
   }
+}
+
+# RING-OUT COLUMN
+# Beside slice 3's ring-out pins, rows reach into the first few microns of the east strip, which
+# the narrowed revision keeps, so that the ring-out buffers stand at the pins. With the nearest
+# rows in the channels, up to 140 um away, those pins drove the whole wire, with slews up to
+# 905 ps (runs/12). The rows are added after the cut, which leaves a row that spans a whole
+# partition and sticks out on both sides uncut. They begin one site clear of the slice, whose
+# obstructions the rails of rows at its edge touched.
+foreach row $ring_column_rows {
+  lassign $row name site y orientation spacing
+  set sites [expr {round($ring_column_width * $dbu) / $spacing - 1}]
+  odb::dbRow_create $block ${name}_ring $site [expr {$strip_x + $spacing}] $y $orientation HORIZONTAL $sites $spacing
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 0 -halo_width_y $partition_halo

@@ -25,6 +25,22 @@ set credit_buffers [buffer_inputs_at_pins egr_credit* $partition_output_buffer]
 set north_margin [list 0 [expr {[slice_origin_y 3] + $slice_height}] $die_width $die_height]
 puts "north margin cells: [llength [fence_instances north_margin $north_margin [concat $output_buffers $credit_buffers]]]"
 
+# The ring-out column holds the buffers at slice 3's ring-out pins and the last ring repeater,
+# whose outputs leave at the east edge beside it. Unfenced, the column took 1,285 cells that
+# global placement had spread over the east strip. With the repeater in a channel, the wires
+# from the column to it and back to the ports reached 1 ns of slew at sign-off's timing.
+set ring_column [list $east_strip_low [expr {[slice_origin_y 3] + $row_margin + $bank_height}] \
+  [expr {$east_strip_low + $ring_column_width}] [expr {[slice_origin_y 3] + $slice_height - $row_margin - $bank_height}]]
+set ring_cells [fence_instances ring_column $ring_column $output_buffers]
+set group [[ord::get_db_block] findGroup ring_column]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_ring_repeater5.* [$inst getName]]} {
+    $group addInst $inst
+    lappend ring_cells $inst
+  }
+}
+puts "ring-out column cells: [llength $ring_cells]"
+
 # SLEW, LOAD AND FANOUT
 estimate_parasitics -placement
 repair_design

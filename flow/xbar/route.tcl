@@ -66,10 +66,10 @@ detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $route
 check_antennas
 
 # ROUTED REPAIR
-# The routed tree differs from its estimate by up to 30 ps of skew, which the port budgets feel
-# at once, so hold is repaired again on extracted wires at both corners, with the constraints
-# read again for the routed tree and a wider margin. The fill makes way for the repair and
-# comes back after it.
+# The constraints are read again for the routed tree. Hold is repaired in a session of the fast
+# corner alone that follows. A routed setup repair here, with both corners loaded, moved long
+# egress wires onto M7 where detailed routing then left about 300 shorts that did not converge.
+# The fill makes way for the feed trim and comes back after it.
 extract_for_timing $platform_dir/rcx_patterns.rules
 read_sdc $sdc_file
 remove_fillers
@@ -107,18 +107,15 @@ keep_partition_feeds 1
 keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer {*}[route_time_limit $route_time_limit]
-extract_for_timing $platform_dir/rcx_patterns.rules
-read_sdc $sdc_file
-repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules $route_time_limit
 filler_placement $fill_cells
 global_connect
 check_antennas
 check_routes $build_dir/route.drc.rpt
-write_stage_reports $build_dir/route
-append_figure $build_dir/route hold_buffers [count_cells hold*]
-append_figure $build_dir/route router_violations [count_violations $build_dir/route.drc.rpt]
-append_clock_figures $build_dir/route {core_clk ring_clk}
-append_partition_clock_figures $build_dir/route $partition_clocks
+write_stage_reports $build_dir/route_detailed
+append_figure $build_dir/route_detailed hold_buffers [count_cells hold*]
+append_figure $build_dir/route_detailed router_violations [count_violations $build_dir/route.drc.rpt]
+append_clock_figures $build_dir/route_detailed {core_clk ring_clk}
+append_partition_clock_figures $build_dir/route_detailed $partition_clocks
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def

@@ -28,12 +28,11 @@ proc read_partitions {{corners {}}} {
 }
 
 # Where the mean of a partition's registers lies between the earliest and the latest clock-tree
-# path of its views, measured on the routed partitions. The slice's earliest core clock sinks
-# are its memories, fed ahead of the registers, and two late ring registers set its latest ring
-# path. Measure again when a partition's tree changes.
+# path of its views, measured on the routed partitions at both corners by
+# scripts/partition_clock_share.tcl (runs/16). Measure again when a partition's tree changes.
 set partition_clock_share {
-  xbar_slice {core_clk 0.72 ring_clk 0.2}
-  xbar_ingress {core_clk 0.5 ring_clk 0.5}
+  xbar_slice {core_clk 0.53 ring_clk 0.56}
+  xbar_ingress {core_clk 0.52 ring_clk 0.32}
 }
 
 # Mean latency of a partition's registers behind its clock pin, from its view at one corner.
@@ -62,6 +61,9 @@ proc partition_feed_targets {feed} {
 # OUTLINE
 set die_width $plane_width
 set die_height $plane_height
+# Rows for slice 3's ring-out buffers, within the margin that stays east of the slices when the
+# narrowed revision cuts the east strip.
+set ring_column_width 2.7
 
 # ROUTING
 # Every third M7 track is left to the chip's own routes over the plane.
@@ -80,17 +82,19 @@ set place_density 0.60
 
 # CLOCK TREE
 # The tree reaches the top's registers alone. The partitions' clock pins are fed apart from it.
-# The partitions' own latency is 1.55 to 1.6 times as long at the slow corner as at the fast one,
-# and an LVT tree's about 1.7 times, so the tree and the delay in front of it are SLVT and the
-# feeds' delay buffers RVT, which brings the two corners closer together.
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# The partitions' own trees are LVT and their latency is about 1.67 times as long at the slow
+# corner as at the fast one. With an SLVT tree here (1.54 times) the feeds that aligned each
+# partition's registers with the top's at the slow corner left them 13 to 30 ps early at the fast
+# corner, which the top paid for in hold cells. The tree and its delay buffers are LVT too.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_slew 60
 set clock_skew 0
-set hold_margin 10
-# Sign-off, one corner a session, picks other reference pins for the port budgets than the
-# flow does with both corners loaded, and read hold at ingress ports up to 27 ps worse.
-set routed_hold_margin 30
+# Hold is met without margin before routing, and again after routing at a small margin in a
+# session of the fast corner alone, as sign-off times it. A routed margin of 30 ps with both
+# corners loaded took 11,126 hold buffers (runs/12).
+set hold_margin 0
+set routed_hold_margin 8
 set hold_buffer_percent 50
 set macro_clock_advance {}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
@@ -104,7 +108,7 @@ set feed_root_buffer BUFx16f_ASAP7_75t_L
 set feed_repeater BUFx12_ASAP7_75t_L
 set feed_last_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set feed_delay_buffer BUFx2_ASAP7_75t_R
-set tree_delay_buffer BUFx2_ASAP7_75t_SL
+set tree_delay_buffer BUFx2_ASAP7_75t_L
 set feed_most_delays 24
 set feed_layers M6-M7
 
