@@ -16,3 +16,20 @@ ingress,setup_slack_ns,0.013771
 ingress,synth_cells,12445
 ingress,timed_endpoints,27350
 ingress,wire_length_um,156754
+slice,bench_cycles,2912
+slice,bench_port_gbps,64
+slice,bench_window_end_ns,2912
+slice,bench_window_start_ns,512
+slice,cell_area_um2,6014.56
+slice,core_area_um2,43751.7
+slice,die_area_um2,43975.1
+slice,excepted_endpoints,308
+slice,exceptions,12
+slice,hold_slack_ns,0.007148
+slice,max_delays_ns,1
+slice,period_ns,1
+slice,power_mw,151.74
+slice,setup_slack_ns,0.0006
+slice,synth_cells,30034
+slice,timed_endpoints,42740
+slice,wire_length_um,937003
