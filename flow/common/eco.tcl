@@ -8,8 +8,10 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] $
 # and this session buffers them off their nets. Wires that the router left in
 # violation are taken out and routed again.
 set eco_slew_margin 10
-set eco_buffer BUFx4f_ASAP7_75t_L
 set eco_rounds 3
+if {![info exists eco_buffer]} {
+  set eco_buffer BUFx4f_ASAP7_75t_L
+}
 
 read_kit_corners {slow fast}
 if {$level eq "xbar"} {

@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # ROUTED HOLD
 # Sign-off times hold with the fast corner alone, the partitions by their fast views, and picks
 # each port budget's reference pin from that corner's mean clock arrival on extracted wires. This
-# session does the same. The repair also mends slew here, at the fast corner alone, so the kit's
-# delay cells stay barred: allowed, they went in as repeaters on egress wires that then missed
-# setup at the slow corner by 240 ps.
+# session does the same. It leaves slew to the other sessions: mended here, at the fast corner
+# alone, slew took pairs of repeaters that cost egress paths over 130 ps at the slow corner.
+# The kit's delay cells stay barred at the top: allowed, they went in as repeaters on egress
+# wires that then missed setup at the slow corner by 240 ps.
 read_kit_corners {fast}
 read_partitions {fast}
 read_db $build_dir/route.odb
@@ -19,7 +20,7 @@ extract_for_timing $platform_dir/rcx_patterns.rules
 read_sdc $sdc_file
 remove_fillers
 repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules $route_time_limit \
-  [exact_hold_margin]
+  [exact_hold_margin] 0
 filler_placement $fill_cells
 global_connect
 check_antennas

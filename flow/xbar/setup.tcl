@@ -112,6 +112,11 @@ set tree_delay_buffer BUFx2_ASAP7_75t_L
 set feed_most_delays 24
 set feed_layers M6-M7
 
+# ROUTED ECO
+# The top's slew misses lie on wires across a partition, which a BUFx4f at their middle still
+# drove with 300 to 380 ps of slew.
+set eco_buffer BUFx12f_ASAP7_75t_L
+
 # PARTITION OUTPUTS
 # A buffer on the row beside every partition output, since the views are timed for 5 fF there.
 set partition_output_buffer BUFx8_ASAP7_75t_L
