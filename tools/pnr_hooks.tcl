@@ -21,10 +21,15 @@ proc exact_hold_margin {} {
 }
 
 # Hold repair on extracted wires, with routing and extraction again after each round.
-proc repair_routed_hold {margin rules seconds {hold_options {}}} {
+# With repair_limits 0 it leaves slew and capacitance alone, which a session of the fast corner
+# alone would repair with no sight of setup at the slow one.
+proc repair_routed_hold {margin rules seconds {hold_options {}} {repair_limits 1}} {
   set more {}
   if {[llength $hold_options] > 0} {
     set more [list -hold_args $hold_options]
+  }
+  if {!$repair_limits} {
+    lappend more -skip_design
   }
   repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_time_limit $seconds] {*}$more
