@@ -50,5 +50,7 @@ for cell in list(layout.top_cells()):
 top.name = design
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No write time in the stream, so that a rebuild gives the same file as the layout signed off.
+save_options.gds2_write_timestamps = False
 layout.write(out_file, save_options)
 print("wrote " + out_file)
