@@ -48,19 +48,19 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Cores sized from synthesis area land at 55 to 75% against 46%, since routing adds 8 to 24% and the bank inputs need about five hold buffers each.
      - Cores sized from a post-route estimate; bank clock pins on the register tree and falling-edge launch ahead of hold buffers.
      - First placement and clock-tree run of each partition, with measured utilization and hold-buffer count in runs/.
-     - with hold repaired at FF alone: slice 6,152 hold cells, 34.4% routed; ingress 2,840 and 48.3% (runs/10, 11)
+     - with hold repaired at FF alone: slice 6,084 hold cells, 34.4% routed; ingress 2,840 and 48.3%; top 4,705 (11,126 in run 12) after its tree and feeds were matched at both corners; hold cells sorted by path kind by ``make hold-groups`` (runs/16)
    * - R7
      - high
      - A slice draws about 2.8 W/mm2, so the top's drop over a slice is 2.3% at best against a 2.0% share.
      - IR limit split 2.5% top and 0.5% partitions; several feed points under each pad; reserved M7 via columns to partition supply pins.
      - Top-only IR run on the first top floorplan; ir at each level in the first full sign-off.
-     - sign-off on the taller floorplan: ingress 0.35% (passes), slice 1.51% at the timestamp macros, top 9.05% with the partitions at their simulated power; open (runs/10 to 12)
+     - sign-off: slice 0.48% after straps over every macro and a 2.7 um M5 pitch (passes), ingress 0.35% (passes); top grid designed from the partitions' currents at their pin middles, 1.87% without the partitions' own power in a partial run (runs/16)
    * - R8
      - medium
      - A height of 627 um over a width of 320 um gives about 2.0:1, not 2.2:1, and the stack leaves nothing to tune.
      - Outline from the first placed areas; two columns of two slices rejected; a shortfall over 5% is listed with its cause and never padded.
      - Floorplan record in runs/ with the derived outline and ratio.
-     - 2.09:1 with a taller strip, after three attempts at 46% (see R14)
+     - 2.09:1 with a taller strip, after three attempts at 46% (see R14); the die's 215,640 um2 misses the outline goal of 198,000 um2 for the same cause
    * - R9
      - medium
      - Facing banks put 512 read-data pins in one 12.3 um band, against about 620 escape tracks, before the hold buffers.
@@ -94,7 +94,7 @@ The plan was reviewed once before design work, from the requirements and the pla
    * - R14
      - medium
      - The plan accepted a 1.93:1 outline as a listed miss before any attempt, while a listed miss needs three well-founded attempts; two rows of eight banks cannot get narrower, and reaching 2.2:1 by height alone drops the slice below 46%.
-     - Three attempts at 46% (the planned slice routed; rows of 7, 2 and 7; the same 10 um wider) and a taller strip, recorded in runs/08-outline-attempts.rst; the slice is now 295.056 x 149.04 um and the die 2.09:1, and the slice's utilization (about 35%) is the listed miss instead.
+     - Attempts at 46% (the planned slice routed; rows of 7, 2 and 7; the same 10 um wider; rows of seven around bus 3's pin channel) and a taller strip, recorded in runs/08-outline-attempts.rst and runs/13-strip-column.rst; the slice is now 295.056 x 149.04 um and the die 2.09:1, and the slice's utilization (about 34%) and the die area are the listed misses instead.
      - Global-route probes of each attempt; the first route of the taller slice.
-     - outline within 5%; the taller slice routes with no violations and passes routing, DRC and LVS at sign-off (runs/10)
+     - outline within 5%; the taller slice routes with no violations and signs off (runs/10, 16); a third 46% attempt laid out from bus 3's data flow overflowed 58,657 against 6,244 (runs/13)
 

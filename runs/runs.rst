@@ -217,5 +217,45 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - allowed, none left
      - 0 router
      - 4,204, 12.9% of the free core
+   * - 13 slice with a strip column
+     - 332bfb0
+     - slice
+     - placement, global-route probe
+     - +45.0 / +781.3
+     - 0
+     - not judged
+     - 58,657 (taller slice on the same probe 6,244)
+     - not run
+     - 41.7% placed
+   * - 16 slice, closure
+     - 33a9952
+     - slice
+     - GDS, views, whole sign-off PASS
+     - +11.8 / +761.2 (sign-off +0.6)
+     - 0
+     - +8.2 ps FF (sign-off +7.1)
+     - allowed, none left
+     - 0 router; sign-off DRC clean
+     - 6,162, 34.4%
+   * - 16 ingress, closure
+     - 33a9952
+     - ingress
+     - GDS, views, whole sign-off PASS
+     - +11.1 / +692.2
+     - 0
+     - +6.7 ps FF
+     - 0 at 25% reserve
+     - 0 router
+     - 3,193, 48.3%
+   * - 16 top, closure
+     - 33a9952
+     - top
+     - GDS, partial sign-off FAIL (-76.7 ps setup at sign-off)
+     - -52.9 / +391.2
+     - -592.0
+     - +7.7 ps FF (sign-off +3.9)
+     - allowed, none left
+     - 0 router
+     - 3,289, 10.1% of the free core
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.
