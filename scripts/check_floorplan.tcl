@@ -433,6 +433,14 @@ if {$level eq "xbar"} {
   if {$strip_width < 0.06 * $die_high_x + 3.0 - 1e-3} {
     fail [format "east strip is %.3f um, under 6 %% of the width plus 3 um" $strip_width]
   }
+  # Top cells may stand in the strip only in the ring-out column beside slice 3's ring-out pins,
+  # which lies within the part of the strip that the narrowed revision keeps.
+  set column_high_x [expr {$east_strip_low + $ring_column_width}]
+  set column_low_y [expr {[slice_origin_y 3] + $row_margin + $bank_height}]
+  set column_high_y [expr {[slice_origin_y 3] + $slice_height - $row_margin - $bank_height}]
+  if {$column_high_x > 0.94 * $die_high_x - 1e-3} {
+    fail [format "ring-out column reaches %.3f um, past the narrowed revision's edge" $column_high_x]
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
@@ -440,8 +448,12 @@ if {$level eq "xbar"} {
     }
     set box [$inst getBBox]
     set centre [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {[$inst isPlaced] && $centre > $east_strip_low + $placement_tolerance} {
-      fail "top cell [$inst getName] lies in the east strip"
+    set middle [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![$inst isPlaced] || $centre <= $east_strip_low + $placement_tolerance} {
+      continue
+    }
+    if {$centre > $column_high_x || $middle < $column_low_y || $middle > $column_high_y} {
+      fail "top cell [$inst getName] lies in the east strip outside the ring-out column"
     }
   }
 
