@@ -114,7 +114,12 @@ Levels failed only on its stale pending row: both partitions' runs pass on the G
 
 Two later tries were not kept. Aiming the tree at a sharper slew changed nothing, since the tree was already at 37 ps. Moving the ring repeater's 12 leaf buffers into the column passed the clocks check but lost 50 ps of setup in the flow and left 1,040 ingress inputs 27 ps short of hold at FF, so it was taken back.
 
+Own checks
+----------
+
+On these layouts ``make check-scan`` flushed every chain of every level (8,081 flops in the slice, 5,973 in the ingress partition, 39,672 at the top, all intact), ``make check-reset-x`` passed (``18 core and 6 ring control outputs known through 463 core cycles``), and ``make check-targets`` passed at the ingress partition and the top and failed at the slice on its listed utilization (``utilization 34.39 % is more than 2.0 points from the target of 46.0 %``). The floorplan check now allows top cells in the east strip only inside the ring-out column, and was seen to fail on a copy of the placed top with one repeater flop moved to x = 310 um. ``make check-flat`` in func read -48.3 ps of setup at SS (TNS -310.4 ps, worst ``scan_in[0]`` into the ingress partition, then ``egr_credit[8]`` into slice 0) and -1.7 ps of hold at FF (slice 2's ``row_part_occ[55]`` into a row adder), and passed in shift.
+
 Not run
 -------
 
-At the top: DRC, mutants, coverage, gate-level simulation, rtl, crossings, the constraint audits and record, and a whole run. ``make check-flat``, ``check-scan``, ``check-reset-x`` and ``check-targets`` were not run on these layouts. ``make signoff`` was not run end to end from a clean checkout.
+At the top: DRC, mutants, coverage, gate-level simulation, rtl, crossings, the constraint audits and record, and a whole run. ``make signoff`` was not run end to end from a clean checkout.
