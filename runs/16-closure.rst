@@ -18,7 +18,7 @@ Slice
 
    * - figure
      - run 10 (b303e20)
-     - this run (33a9952)
+     - this run (6c40605)
    * - slew over the limit at sign-off
      - 54 pins, 0.398 ns
      - none
@@ -47,12 +47,12 @@ Static drop. Each timestamp macro was fed by one or two core M5 straps of the 5.
 
 Hold cells. ``make hold-groups`` sorts the hold cells of a routed level by the kind of path they pad and reports the clock arrivals at both ends of each group's worst path at FF. On the slice, most chains pad scan shift paths (register to scan input, about 1,500 chains) and the bus input registers behind the ports (about 1,300), with 35 to 40 ps between launch and capture clock. The port budgets count from the mean arrival at the registers, and the registers at the ports sit later than the mean, so every bit of a bus input needs padding. We tried a bound on the tree's skew: at 15 ps the tree was balanced to 6.7 ps, and with the M5 pitch of 5.4 um the hold cells fell from 6,285 to 5,128 and setup rose from +9.2 to +18.1 ps. With the final grid the gain was gone (5,734 against 5,809 cells, setup +3.0 against +23.0 ps), and sign-off's clocks check failed the bounded tree: ``port_skew/func/SS/core_clk: 0.053427 ns (at most 0.05), u_occupancy.row_part_occ[55]$_DFF_P_/CLK at 0.3785, mean 0.3251; 42 of 1719 port registers over``, where the unbounded tree passed. The tree stays unbounded. Evening out the routed tree with the router's clock repair was undone by the router itself (hold slack fell to -24.4 ps) and was dropped.
 
-The slice's whole run at commit 33a9952 gives ``SIGNOFF PASS slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record``, with ``--record`` (runs/signoff.csv). The same layout, before the GDS merge stopped writing its timestamps, had passed at commit 5f9cc73 too.
+The slice's whole run at commit 6c40605 gives ``SIGNOFF PASS slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record``, with ``--record`` (runs/signoff.csv). The same layout, before the GDS merge stopped writing its timestamps, had passed at commit aed68b0 too.
 
 Ingress partition
 -----------------
 
-The ingress partition's layout is that of runs 11, rebuilt on this flow: the ECO found no pin over 288 ps and added nothing. Its whole run at commit 33a9952 gives ``SIGNOFF PASS ingress: 26 passed``, with ``--record``: setup +13.8 ps, hold +6.1 ps, static drop 0.35%, 13.4 mW, the figures of run 11.
+The ingress partition's layout is that of runs 11, rebuilt on this flow: the ECO found no pin over 288 ps and added nothing. Its whole run at commit 6c40605 gives ``SIGNOFF PASS ingress: 26 passed``, with ``--record``: setup +13.8 ps, hold +6.1 ps, static drop 0.35%, 13.4 mW, the figures of run 11.
 
 Top
 ---
@@ -62,7 +62,7 @@ Top
 
    * - figure
      - run 12 (960f5c6)
-     - this run (33a9952)
+     - this run (6c40605)
    * - router violations
      - 0
      - 0
@@ -99,7 +99,7 @@ What changed, in the order the causes were found:
 - Clock offsets between corners. ``make hold-groups`` showed the top's hold cells on the paths between the partitions and the top: the feeds aligned the partitions' registers with the top's at SS, but at FF they came 13 to 30 ps early, because the top's tree was SLVT (1.54 times as slow at SS as at FF) and the partitions' LVT (1.67 times). The shares of ``partition_clock_share`` were also stale: measured again with ``scripts/partition_clock_share.tcl`` (without the clock ports' driving cell, as the views are written), the slice's registers sit at 0.53 of its view's clock-path range, not 0.72, and the ingress partition's ring registers at 0.32. With an LVT tree and the new shares the offsets fell within -5.7 to +14.9 ps and the hold cells from 11,126 to 4,705. Of these, 3,706 follow another hold cell; the largest group pads the spine registers' inputs from the ingress partition (809 chains).
 - Power grid, designed from the current at the partitions' pins: sign-off's analysis takes each partition's current at the middle of each of its M6 supply pins, which stood 5.3 um of thin M6 from the nearest M7 column. The new grid puts an M7 pair at those middles every 12.5 um, M8 straps matched to the slice's pin rows and M9 straps beside the columns, and the hand calculation stands in the specification. A trial top in a scratch folder with the partitions' power read 1.64% and 1.63% at sign-off. The M7 straps cover 184 of the 1,672 M7 tracks that are left to the chip (every third), against 86 before.
 
-A partial run at commit 33a9952, after the partitions' whole runs, with ``--only placement,routing,lvs,grid,macros,power,ir,parasitics,slack,clocks,electrical,goals,bench,levels,structure,equiv,size,corners``:
+A partial run at commit 6c40605, after the partitions' whole runs, with ``--only placement,routing,lvs,grid,macros,power,ir,parasitics,slack,clocks,electrical,goals,bench,levels,structure,equiv,size,corners``:
 
 ::
 

@@ -228,7 +228,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - not run
      - 41.7% placed
    * - 16 slice, closure
-     - 33a9952
+     - 6c40605
      - slice
      - GDS, views, whole sign-off PASS
      - +11.8 / +761.2 (sign-off +0.6)
@@ -238,7 +238,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - 0 router; sign-off DRC clean
      - 6,162, 34.4%
    * - 16 ingress, closure
-     - 33a9952
+     - 6c40605
      - ingress
      - GDS, views, whole sign-off PASS
      - +11.1 / +692.2
@@ -248,7 +248,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - 0 router
      - 3,193, 48.3%
    * - 16 top, closure
-     - 33a9952
+     - 6c40605
      - top
      - GDS, partial sign-off FAIL (-76.7 ps setup at sign-off)
      - -52.9 / +391.2
