@@ -49,8 +49,9 @@ proc check_routes {report} {
 }
 
 # Routing layers that the given nets keep to, from global routing on.
+# Names are taken as they stand, brackets of bus bits too.
 proc keep_nets_on_layers {names layers} {
-  set_net_routing -layers $layers [get_nets $names]
+  set_net_routing -layers $layers [get_nets [lmap name $names {string map {[ \\[ ] \\]} $name}]]
 }
 
 # Small edits of a routed design: the session opens before them, and afterwards the changed cells
@@ -62,4 +63,10 @@ proc begin_edits {} {
 proc route_edits {rules seconds} {
   follow_edits -detailed -route_args [list -droute_time_limit $seconds] \
     -extract_args [list -ext_model_file $rules]
+}
+
+# Price of speed in cell area for setup repair, in percent of area for 1% of the period, and
+# repair that goes on closing the ends within reach while others still miss.
+proc repair_spends_area {area_per_period} {
+  set_opt_config -area_per_period $area_per_period -close_reachable 1
 }
