@@ -70,9 +70,12 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(LEVEL_TCL_$(1)) $(addprefix flow/$(1)/,setup.tcl $(addsuffix .tcl,$(2))) tools/tools.mk $(PNR_HOOKS)
 
 # Scripts of the routing stage, each in a session of its own. Every level repairs hold last,
-# in a session of the fast corner alone.
+# in a session of the fast corner alone. The top then pads the hold ends that sign-off's timer
+# reads short, with a script of OpenROAD's that its stamp takes in too.
 ROUTE_STEPS := route hold
-route_steps = $(ROUTE_STEPS)
+ROUTE_STEPS_xbar := hold_eco
+ROUTE_TCL_xbar := flow/xbar/hold_check.tcl
+route_steps = $(ROUTE_STEPS) $(ROUTE_STEPS_$(1))
 
 $(BUILD)/%/scan.stamp: $(BUILD)/%/place.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,scan),$(PNR_VERSION))
@@ -81,7 +84,7 @@ $(BUILD)/%/clock.stamp: $(BUILD)/%/scan.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,clock),$(PNR_VERSION))
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/clock.odb FORCE
-	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)),$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)) $(ROUTE_TCL_$*),$(PNR_VERSION))
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb flow/common/gds.py FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) $(ABSTRACTS_$*) $(FLOW_COMMON) $(LEVEL_TCL_$*) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))

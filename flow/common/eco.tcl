@@ -81,6 +81,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       puts "eco slew: net $net left as it is: $message"
       continue
     }
+    if {[info exists eco_net_layers]} {
+      keep_nets_on_layers [list $net eco_slew_net_$index] $eco_net_layers
+    }
     incr index
   }
   puts "eco route: [route_edits $platform_dir/rcx_patterns.rules $route_time_limit]"

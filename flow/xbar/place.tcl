@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer $signal_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+repair_spends_area $repair_area_per_period
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -10,12 +10,34 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer $signal_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+repair_spends_area $repair_area_per_period
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
+estimate_parasitics -placement
+set west_nets [critical_west_edge_nets]
+puts "west-margin nets on $west_edge_layers: [llength $west_nets]"
+keep_nets_on_layers $west_nets $west_edge_layers
+
+# The last ring repeater's registers in the ring-out column hang on leaf buffers in the channel
+# below slice 3, about 100 um away. On M4 and M5 that wire gave them 64 ps of clock slew at
+# typical (runs/16), so their clock nets keep to M6 and M7 too.
+set ring_column_clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_ring_repeater5.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        lappend ring_column_clock_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set ring_column_clock_nets [lsort -unique $ring_column_clock_nets]
+puts "ring-out column clock nets on $west_edge_layers: $ring_column_clock_nets"
+keep_nets_on_layers $ring_column_clock_nets $west_edge_layers
 global_route -congestion_report_file $build_dir/route.congestion.rpt {*}$route_congestion_option
 
 # PARTITION CLOCK FEEDS
@@ -44,6 +66,9 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+set west_nets [critical_west_edge_nets]
+puts "west-margin nets on $west_edge_layers after repair: [llength $west_nets]"
+keep_nets_on_layers $west_nets $west_edge_layers
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt \
   {*}$route_congestion_option
 estimate_parasitics -global_routing

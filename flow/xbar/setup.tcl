@@ -75,10 +75,75 @@ set chip_track_layer M7
 set chip_track_period 3
 # Top nets cross the partitions on M7 alone, so they are estimated on M7.
 set signal_wire_layer M7
+# The west margin beside the partitions carries about 300 nets north to south between the west
+# pins and the partitions' west edges, and the router ran some of them up to 150 um on M3 and M5
+# at 33 and 20 ohm/um: scan_in[0] missed setup by 77 ps at sign-off (runs/16). Those of them
+# on paths within a margin of setup keep to M6 and M7. All 637 nets near the margin on M6 and M7
+# left 11,769 router violations there (runs/17).
+set west_edge_layers M6-M7
+set west_edge_reach 2.0
+set west_edge_span 60.0
+set west_edge_slack 100.0
+
+# Nets with every pin within the reach of the west margin, pins further apart north to south than
+# the span, and a driver within the slack of missing setup.
+proc critical_west_edge_nets {} {
+  global plane_margin_x west_edge_reach west_edge_span west_edge_slack
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(($plane_margin_x + $west_edge_reach) * $dbu)}]
+  set span [expr {round($west_edge_span * $dbu)}]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [regexp {_feed_|_tree_delay_} [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [get_ports -quiet [$bterm getName]]
+      }
+    }
+    if {[llength $xs] < 2 || [llength $driver] == 0} {
+      continue
+    }
+    if {[tcl::mathfunc::max {*}$xs] >= $reach || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {$slack ne "" && $slack < $west_edge_slack} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
 
 # PLACEMENT
 set tap_distance 25
 set place_density 0.60
+
+# REPAIR
+# Cell area costs the top little (10% of the core holds cells), and the router's repair priced it
+# as in a full block: at global route it stopped at -93.7 ps, with 11,935 um2 free, taking the
+# target for out of reach (runs/17). It may now spend area on the paths that cross the slices.
+set repair_area_per_period 20
 
 # CLOCK TREE
 # The tree reaches the top's registers alone. The partitions' clock pins are fed apart from it.
@@ -114,8 +179,10 @@ set feed_layers M6-M7
 
 # ROUTED ECO
 # The top's slew misses lie on wires across a partition, which a BUFx4f at their middle still
-# drove with 300 to 380 ps of slew.
+# drove with 300 to 380 ps of slew. The nets that the ECO splits keep to M6 and M7: left free,
+# the router ran the last of them 150 um on M3 along the west margin, at 350 ps (runs/16).
 set eco_buffer BUFx12f_ASAP7_75t_L
+set eco_net_layers M6-M7
 
 # PARTITION OUTPUTS
 # A buffer on the row beside every partition output, since the views are timed for 5 fF there.
