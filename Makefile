@@ -194,6 +194,66 @@ $(call placed_views_of,$(1)) &: $(BUILD)/$(1)/place.odb flow/common/views.tcl
 endef
 $(foreach level,slice ingress,$(eval $(call placed_partition_views,$(level))))
 
+# HAND-OFF VIEWS
+# What the receiver of a level takes, in build/views/LEVEL: the GDS, the abstract and a Liberty
+# for each corner, the netlist and its parasitics, the constraints of each mode as the timer
+# writes them once read, and the pin table. A level joins with $(call handoff_views,LEVEL).
+.PHONY: views
+HANDOFF_DIR := $(BUILD)/views
+handoff_of = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP_$(1)),.gds .lef .v _pins.csv \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc))
+handoff_log = $(HANDOFF_DIR)/$(1)/logs/$(2).log
+handoff_run = mkdir -p $(HANDOFF_DIR)/$(1)/logs; \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) $(2) $(PNR_RUN) $(3) > $(call handoff_log,$(1),$(4)) 2>&1 \
+	  || { tail -20 $(call handoff_log,$(1),$(4)); exit 1; }
+
+# A top has no views in the flow. The partitions' script writes them, with the partitions'
+# own views read at the same corner.
+define top_views
+$(call views_of,$(1)) &: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) flow/common/views.tcl scripts/top_views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) VIEW_CORNER=$$$$corner BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) \
+	    $(PNR_RUN) scripts/top_views.tcl > $(BUILD)/$(1)/views.$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/views.$$$$corner.log; exit 1; }; \
+	done
+endef
+
+# The netlist is written in the session of the extraction, so that its net names match the SPEF.
+# ASAP7's extraction rules hold one model, which sign-off also takes at every corner, so each
+# corner's SPEF is a copy of the one extraction.
+define handoff_rules
+views: $(call handoff_of,$(1))
+
+$(HANDOFF_DIR)/$(1)/$(TOP_$(1)).gds: $(BUILD)/$(1)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(filter %.lef %.lib,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/%: $(BUILD)/$(1)/views/%
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(filter %.v %.spef,$(call handoff_of,$(1))) &: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) scripts/write_spef.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	CHECK_LEVEL=$(1) CHECK_DESIGN=$(BUILD)/$(1)/final.odb NETLIST_FILE=$(HANDOFF_DIR)/$(1)/$(TOP_$(1)).v \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(TOP_$(1))_$(firstword $(VIEW_CORNERS)).spef \
+	  $(PNR_RUN) scripts/write_spef.tcl > $(call handoff_log,$(1),netlist) 2>&1 \
+	  || { tail -20 $(call handoff_log,$(1),netlist); exit 1; }
+	$(foreach corner,$(wordlist 2,$(words $(VIEW_CORNERS)),$(VIEW_CORNERS)),cp \
+	  $(HANDOFF_DIR)/$(1)/$(TOP_$(1))_$(firstword $(VIEW_CORNERS)).spef $(HANDOFF_DIR)/$(1)/$(TOP_$(1))_$(corner).spef;)
+
+$(filter %.sdc,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/$(TOP_$(1))_%.sdc: $(BUILD)/$(1)/final.gds \
+	  $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) scripts/mode_sdc.tcl
+	$$(call handoff_run,$(1),VIEW_MODE=$$* SDC_OUT=$$@,scripts/mode_sdc.tcl,$$*)
+
+$(HANDOFF_DIR)/$(1)/$(TOP_$(1))_pins.csv: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) scripts/pin_table.tcl
+	$$(call handoff_run,$(1),PIN_TABLE=$$@,scripts/pin_table.tcl,pins)
+endef
+handoff_views = $(eval $(call handoff_rules,$(1)))$(if $(ABSTRACTS_$(1)),$(eval $(call top_views,$(1))))
+
+$(call handoff_views,slice)
+$(call handoff_views,ingress)
+$(call handoff_views,xbar)
+
 # FLOORPLAN CHECK
 check-floorplan-%: $(BUILD)/%/place.odb
 	CHECK_LEVEL=$* CHECK_DESIGN=$< $(PNR_RUN) scripts/check_floorplan.tcl

@@ -6,7 +6,7 @@ set ::env(SDC_FILE) [file join $root constraints $level.sdc]
 source $root/flow/$level/setup.tcl
 
 read_kit SS
-if {$level eq "xbar"} {
+if {[info procs read_partitions] ne ""} {
   read_partitions
 }
 read_db $::env(CHECK_DESIGN)
