@@ -210,7 +210,8 @@ handoff_run = mkdir -p $(HANDOFF_DIR)/$(1)/logs; \
 # A top has no views in the flow. The partitions' script writes them, with the partitions'
 # own views read at the same corner.
 define top_views
-$(call views_of,$(1)) &: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) flow/common/views.tcl scripts/top_views.tcl
+$(call views_of,$(1)) &: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) flow/common/views.tcl scripts/top_views.tcl \
+	  scripts/open_chip_tracks.py
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) VIEW_CORNER=$$$$corner BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) \
 	    $(PNR_RUN) scripts/top_views.tcl > $(BUILD)/$(1)/views.$$$$corner.log 2>&1 \
