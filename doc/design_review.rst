@@ -60,7 +60,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - A height of 627 um over a width of 320 um gives about 2.0:1, not 2.2:1, and the stack leaves nothing to tune.
      - Outline from the first placed areas; two columns of two slices rejected; a shortfall over 5% is listed with its cause and never padded.
      - Floorplan record in runs/ with the derived outline and ratio.
-     - 2.09:1 with a taller strip, after three attempts at 46% (see R14); the die's 215,640 um2 misses the outline goal of 198,000 um2 for the same cause
+     - 2.09:1 with a taller strip, after three attempts at 46% (see R14); the die's 215,635 um2 misses the outline goal of 198,000 um2 for the same cause
    * - R9
      - medium
      - Facing banks put 512 read-data pins in one 12.3 um band, against about 620 escape tracks, before the hold buffers.

@@ -295,7 +295,7 @@ Utilization is standard-cell area (logic, buffers, clock tree, taps; no fill or 
 
 - Slice: 16 banks of 1,556 um2 and 4 timestamp macros of 234 um2 give 25,830 um2 of macros. Two bank rows fix the width: four facing pairs of 2 x 33.25 um plus 6 um, and 1 um gaps, so 295.056 um. At 46% the first cut was 136.08 um high, with a logic strip of 40.3 um, and it does not route (see below).
 - Ingress: 314.064 x 21.6 um, a strip as wide as the die allows. Synthesis gives 12,443 cells, about 2,300 um2, and the routed area depends mostly on the hold repair at the input ports.
-- Die: 3.24 + 21.6 + 11.88 + 4 x 149.04 + 3 x 11.88 + 3.24 = 671.76 um high and 321.0 um wide, which is 215,640 um2 and 2.09:1, 4.9% short of 2.2:1. The width is the slice plus the west margin and the east strip (6% of the width plus 3 um).
+- Die: 3.24 + 21.6 + 11.88 + 4 x 149.04 + 3 x 11.88 + 3.24 = 671.76 um high and 321.0 um wide, which is 215,635 um2 and 2.09:1, 4.9% short of 2.2:1. The width is the slice plus the west margin and the east strip (6% of the width plus 3 um).
 
 The outline and the slices' 46% pull against each other. With two bank rows the slice is 295 um wide whatever its height, so the ratio is (75.6 + 4H) / 321 for a slice H um high, and 2.09:1 needs H of at least 148.9 um, where the slice's utilization falls to about 35% routed. Three attempts to keep near 46% failed on routing, and the fourth traded utilization for the outline (runs/08-outline-attempts.rst):
 
@@ -305,7 +305,7 @@ The outline and the slices' 46% pull against each other. With two bank rows the 
 - Two rows with the strip grown to 53.3 um (149.04 um high) overflowed by 5,562.
 - Rows of seven laid out from bus 3's data flow, with all four of its banks on one full-height pin channel at the east end and pockets of rows beside it for its registers, give 274.32 x 143.64 um, a die of about 298.7 x 650.16 um (2.18:1, about 194,200 um2) at 46%, and overflowed by 58,657 against 6,244 for the taller slice on the same flow (runs/13-strip-column.rst). Every wire of bus 3 crosses a wall of banks where only M6 is left.
 
-So we keep two bank rows and give the strip its height from the outline: the slice is 295.056 x 149.04 um. It meets the outline within the 5% that we allowed and routes with less congestion than any 46% slice we tried, and the slice's utilization of about 34% stands as a listed miss against 46%, with this cause. The die's area, 215,640 um2, misses the outline goal of at most 198,000 um2 for the same reason. Two columns of two slices would also reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
+So we keep two bank rows and give the strip its height from the outline: the slice is 295.056 x 149.04 um. It meets the outline within the 5% that we allowed and routes with less congestion than any 46% slice we tried, and the slice's utilization of about 34% stands as a listed miss against 46%, with this cause. The die's area, 215,635 um2, misses the outline goal of at most 198,000 um2 for the same reason. Two columns of two slices would also reach 2.2:1, but then about 1,100 bus wires would cross the middle of the ingress strip east-west, against about 1,100 M4 and M6 tracks in its height.
 
 Timing budgets across levels, one cycle of 1.0 ns each unless stated:
 

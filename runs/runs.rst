@@ -257,5 +257,25 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - allowed, none left
      - 0 router
      - 3,289, 10.1% of the free core
+   * - 17 top, west-margin layers for 637 nets
+     - not committed
+     - top
+     - detailed route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - allowed
+     - 17,527 router (11,769 after hold), at the west margin
+     - not recorded
+   * - 17 top, closure
+     - b94c1bb
+     - top
+     - GDS, partial sign-off (-43.2 ps setup at sign-off)
+     - -14.7 / +464.8
+     - -29.6
+     - +10.4 ps FF (sign-off +0.5)
+     - allowed, none left
+     - 0 router
+     - 3,770, 11.6% of the free core
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.

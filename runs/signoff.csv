@@ -33,3 +33,20 @@ slice,setup_slack_ns,0.0006
 slice,synth_cells,30034
 slice,timed_endpoints,42740
 slice,wire_length_um,937003
+xbar,bench_cycles,2912
+xbar,bench_port_gbps,64
+xbar,bench_window_end_ns,2912
+xbar,bench_window_start_ns,512
+xbar,cell_area_um2,3716.15
+xbar,core_area_um2,202035
+xbar,die_area_um2,215635
+xbar,excepted_endpoints,40
+xbar,exceptions,4
+xbar,hold_slack_ns,0.000542
+xbar,max_delays_ns,1
+xbar,period_ns,1
+xbar,power_mw,661.077
+xbar,setup_slack_ns,-0.043157
+xbar,synth_cells,3417
+xbar,timed_endpoints,21914
+xbar,wire_length_um,1.26353e+06
