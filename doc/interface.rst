@@ -115,7 +115,7 @@ Beat 0 carries the header of the specification (DEST in bits [3:0], ECT in bit 4
 Cells out
 ---------
 
-Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. A credit that arrives in cycle e can serve the stage B of cycle e + 3 at the earliest, so the cell's beat 0 leaves in cycle e + 10 or later. Every cycle in which ``egr_credit[j]`` is high adds one credit, so two high cycles in a row are two credits. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63.
+Output j sends a cell as four beats in consecutive cycles with ``egr_valid[j]`` high, beat 0 in a cycle with T mod 4 = (j div 4 + 2) mod 4. It sends a cell only with an egress credit. Its credit count is zero when ``egr_ready`` rises, goes up by one on each ``egr_credit[j]`` pulse and down by one for each cell. The downstream returns one credit for each free slot after ``egr_ready`` rises, and drops a cell whose four beats did not all arrive before ``egr_ready`` fell. A credit that arrives in cycle e can serve the stage B of cycle e + 3 at the earliest, so the cell's beat 0 leaves in cycle e + 10 or later. Every cycle in which ``egr_credit[j]`` is high adds one credit, so two high cycles in a row are two credits. Pulses on ``egr_credit`` while ``egr_ready`` is low are ignored. The count saturates at 63. While ``egr_ready`` stays high, output j keeps ``egr_data`` of the cycle before in every cycle with ``egr_valid[j]`` low, so an idle output does not toggle its wires.
 
 Cells of one crosspoint leave in the order in which they arrived. Among the heads of output j's 16 queues, the plane sends the stale one, else the one with the oldest enqueue time, else the one whose input has the largest NLB, else the one with the lowest input number. A head counts as stale once it is 2^14 cycles old or more. The ages and NLB are those the arbiter saw up to four cycles before the grant, so the order among cells that arrive within a few cycles of each other is free.
 

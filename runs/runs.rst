@@ -277,5 +277,15 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - allowed, none left
      - 0 router
      - 3,770, 11.6% of the free core
+   * - 18 top survivors
+     - not yet committed
+     - top (bench)
+     - bench, one check added
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.

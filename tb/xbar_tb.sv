@@ -125,6 +125,11 @@ module xbar_tb;
   bit egress_noise;
   bit credit_bursts;                  // credits may come in consecutive cycles
 
+  // IDLE OUTPUTS
+  logic [BEAT_BITS*PORTS-1:0] egr_data_last;
+  bit                         egr_ready_last;    // egr_ready high at the last sample, outside a core reset
+  int                         idle_holds;
+
   // CONFIGURATION RING
   logic [17:0] ring_send[$];          // header mark, valid, flit
   logic [15:0] ring_expect[longint];
@@ -219,8 +224,8 @@ module xbar_tb;
     plane.ecn_summary(cells, marked);
     $display("SUMMARY test=%s seed=%0d cycles=%0d sent=%0d accepted=%0d delivered=%0d cut=%0d garbage=%0d core_resets=%0d ring_resets=%0d",
              test_name, seed, cycle, cells_sent, plane.accepted, plane.delivered, cut_cells, garbage_cells, core_resets, ring_resets);
-    $display("SUMMARY order_checks=%0d decided=%0d idle_checks=%0d telemetry=%0d stale=%0d max_sojourn=%0d marks=%0d ecn_exact=%0d ecn_marked=%0d",
-             plane.order_checks, plane.order_decided, plane.idle_checks, plane.telemetry_checked, plane.stale_departures,
+    $display("SUMMARY order_checks=%0d decided=%0d idle_checks=%0d idle_holds=%0d telemetry=%0d stale=%0d max_sojourn=%0d marks=%0d ecn_exact=%0d ecn_marked=%0d",
+             plane.order_checks, plane.order_decided, plane.idle_checks, idle_holds, plane.telemetry_checked, plane.stale_departures,
              plane.sojourn_max, plane.marks_seen, cells, marked);
     $display("SUMMARY ring flits=%0d checked=%0d reads=%0d writes=%0d unserved=%0d held=%0d restarts=%0d",
              ring.passed, ring_flits_checked, ring.reads, ring.writes, ring.unserved, ring_held_cycles, ring_restarts);
@@ -341,6 +346,23 @@ module xbar_tb;
     end else begin
       plane.egress_step(cycle, egr_valid, egr_data, completed);
     end
+
+    // IDLE OUTPUTS
+    // An idle output keeps egr_data while egr_ready stays high. A core reset shifts the serializers, so
+    // the check starts in the second cycle of egr_ready.
+    if (egr_ready_last && !core_reset_active && egr_ready === 1'b1) begin
+      for (int j = 0; j < PORTS; j++) begin
+        if (egr_valid[j] === 1'b0) begin
+          idle_holds++;
+          if (egr_data[BEAT_BITS * j +: BEAT_BITS] !== egr_data_last[BEAT_BITS * j +: BEAT_BITS]) begin
+            bench_log::error($sformatf("output %0d changed egr_data from %016h to %016h with egr_valid low",
+                                       j, egr_data_last[BEAT_BITS * j +: BEAT_BITS], egr_data[BEAT_BITS * j +: BEAT_BITS]));
+          end
+        end
+      end
+    end
+    egr_data_last = egr_data;
+    egr_ready_last = core_outputs_judged && !core_reset_active && egr_ready === 1'b1;
 
     // EGRESS FRAMING AND DOWNSTREAM
     for (int j = 0; j < PORTS; j++) begin
@@ -1852,6 +1874,8 @@ module xbar_tb;
     ingress_noise = 0;
     egress_noise = 0;
     credit_bursts = 0;
+    egr_ready_last = 0;
+    idle_holds = 0;
     ready_burst = 0;
     burst_mode = 0;
     trial_active = 0;
