@@ -278,7 +278,7 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - 0 router
      - 3,770, 11.6% of the free core
    * - 18 top survivors
-     - not yet committed
+     - 7b5c376
      - top (bench)
      - bench, one check added
      - not judged
