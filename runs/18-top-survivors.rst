@@ -124,4 +124,4 @@ The eleven runs of the top take the same cycles as before, from 2,912 (workload)
      - survived
      - survive, the interface leaves their change free
 
-Not run: sign-off's mutants check, so the top's new counts are not measured, and the hand-applied mutant stands in for its draw. Gatesim has not run the new check on the netlists. The proofs of 1 and 30 are the argument above and not a formal run. The scratch benches of this record (the side-by-side plane, the hand mutants and the timebase proof) are not kept.
+Sign-off's mutants check on the top with the new check (``signoff run signoff/xbar.toml --only mutants``, commit 3c6d76a) gives ``90 % (at least 85), 27 of 30 caught (2 others proved equivalent)`` and ``85 % (at least 70), 17 of 20 caught``, against 80% (16 of 20) of control mutants before, and no longer lists survivor 96. The other six survive as above. Gatesim has not run the new check on the netlists. The proofs of 1 and 30 are the argument above and not a formal run. The scratch benches of this record (the side-by-side plane, the hand mutants and the timebase proof) are not kept.
