@@ -11,6 +11,8 @@ BUILD := build
 RTL_DIR ?= rtl
 CONSTRAINTS_DIR ?= constraints
 LEVELS := slice ingress xbar
+# Levels of the narrowed revision, built by eco/narrow.mk.
+NARROW_LEVELS := ingress_narrow xbar_narrow
 MODES := func shift
 
 # The top keeps its partitions' RTL in its list, for simulation, and synthesizes them as black boxes.
@@ -302,13 +304,15 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/place.odb flow/common/picture.tcl
 	@ls -l $@
 
 # SIGN-OFF
-# Every level to GDS, the partitions' views first, then the sign-off of each level one at a time
-# and the own checks. Every step runs, and the target fails if any of them did.
+# Every level of both revisions to GDS, the partitions' views first, then the sign-off of each
+# level one at a time and the own checks. The narrowed ingress partition signs off before the
+# narrowed top, whose levels check reads its run. Every step runs, and the target fails if any
+# of them did.
 .PHONY: signoff
-signoff: gds-slice gds-ingress views-slice views-ingress gds-xbar
+signoff: gds-slice gds-ingress views-slice views-ingress gds-xbar gds-ingress_narrow views-ingress_narrow gds-xbar_narrow
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) --no-print-directory check-reset-x check-scan check-targets check-flat || status=1; \
+	for level in $(LEVELS) $(NARROW_LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory check-reset-x check-scan check-targets check-flat check-narrow || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -457,7 +461,7 @@ check-scan-bad: $(CELL_MODELS) $(BUILD)/slice/scan_chains.txt $(call scan_stage_
 # Pin order and the top's channels are held by the floorplan check, which runs with this one.
 .PHONY: check-targets check-targets-bad
 TARGETS_DIR := $(CHECK_DIR)/targets
-check-targets: $(addprefix check-targets-,$(LEVELS)) check-floorplan
+check-targets: $(addprefix check-targets-,$(LEVELS) $(NARROW_LEVELS)) check-floorplan
 
 check-targets-%: $(BUILD)/%/final.gds
 	mkdir -p $(TARGETS_DIR)
@@ -507,3 +511,6 @@ check-flat-bad: $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level).spef)
 	! $(call flat_run,func,bad,$(FLAT_CASE))
 	grep -E "^func fast: setup WNS -" $(FLAT_DIR)/bad.log
 	grep "flat timing in func: negative slack" $(FLAT_DIR)/bad.log
+
+# NARROWED REVISION
+include eco/narrow.mk

@@ -443,6 +443,32 @@ Narrowed revision
 
 After base sign-off the east 6% of the width goes to the packet-buffer controller. The top is rebuilt on the narrower outline with the same height, every north, south and west pin in place, and the east pins in the same order and offset. The slices are reused byte for byte as signed off. The ingress partition is rehardened at up to 54% on its narrower strip.
 
+The narrowed revision is an ECO of the base layouts. The base RTL, constraints and scripts stay as they are, so ``make`` still builds the base, and the scripts in eco/ start from the base's databases (``make gds-xbar_narrow``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - base
+     - narrowed
+   * - die
+     - 321.0 x 671.76 um, 215,635 um2
+     - 301.704 x 671.76 um, 202,673 um2
+   * - east of the slices
+     - 22.488 um
+     - 3.192 um
+   * - ingress partition
+     - 314.064 x 21.6 um, core 6,605.1 um2
+     - 295.056 x 21.6 um, core 6,204.8 um2
+
+The cut is 19.296 um, 6.01% of the width. It is the smallest whole number of 0.144 um steps, the common pitch of the vertical M3 and M5 tracks and of M4, that reaches 6% (19.26 um), so the moved east pins stand where they stood against the tracks. The 3.192 um left east of the slices hold the ring-out column, which ends at x = 301.212 um, and the top grid's last VSS column (x = 301.032 to 301.576 um), which feeds the column's rails, so that column stays whole. The top's core ends on the last whole site inside the 0.216 um inset, at x = 301.482 um.
+
+The ingress partition becomes as wide as a slice and ends at the slices' east edge (x = 298.512 um in the plane). Its north and south pins lie within x = 294.984 um of its origin, so every one of them keeps its place, and its ring-out pins keep their heights on the new east edge. The base's cells, about 3,190 um2 routed, then take about 51.5% of the core. Its supply pins keep their heights, so the top's M7 columns reach all of them, and the slices' column pair now stands at its pin middle too (x = 150.984 um).
+
+The ingress partition starts from the base floorplan, with the synthesized netlist and its scan flops, and takes new rows, taps, pins on the east edge and grid. It is then placed, routed and timed by the base's own stage scripts, except that its chains keep the base's order, so that every flop keeps its scan input and the base's scan patterns still apply. The top keeps its routed layout. Its east pins move west by the cut, supply shapes past the new edge are removed, horizontal straps are cut back to the core, and the M6 to M7 vias over the part of the ingress strip that is gone are removed with it. Only the nets whose pins moved or whose wires crossed the new edge are routed again.
+
+The rehardened partition drives some outputs up to 100 ps later than the base one (``ing_credit`` among them), and the top's hold buffers on those paths, sized for the base, then broke setup by up to 106 ps in the router's timing (16 outputs). On each such path the hold buffers nearest its end are removed, as far as hold at FF allows with 12 ps to spare, and the top's routed hold repair then runs as in the base.
+
 Port budgets
 ------------
 

@@ -2,15 +2,25 @@ set level $::env(CHECK_LEVEL)
 set design_file $::env(CHECK_DESIGN)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set ::env(BUILD_DIR) [file join $root build $level]
-set ::env(SDC_FILE) [file join $root constraints $level.sdc]
-source $root/flow/$level/setup.tcl
+# A level of the narrowed revision is built by its base level's scripts, in a folder of its own.
+set base_levels [dict create ingress_narrow ingress xbar_narrow xbar]
+set flow_level $level
+set build_level $level
+if {[dict exists $base_levels $level]} {
+  set flow_level [dict get $base_levels $level]
+  set build_level [file join narrow $flow_level]
+}
+set ::env(BUILD_DIR) [file join $root build $build_level]
+set ::env(SDC_FILE) [file join $root constraints $flow_level.sdc]
+source $root/flow/$flow_level/setup.tcl
 
 # TARGETS
 # The specification sets utilization on the routed design but gives no tolerance, so a figure
 # within 2 points of its target passes.
 set utilization_target [dict create slice 46.0 ingress 48.0]
 set utilization_margin 2.0
+# The narrowed ingress strip may be filled up to this.
+set utilization_limit [dict create ingress_narrow 54.0]
 set max_slvt_pct 35.0
 set corners {slow fast}
 
@@ -26,7 +36,7 @@ set level_edges [dict create \
 
 # DESIGN
 read_kit_corners $corners
-if {$level eq "xbar"} {
+if {$flow_level eq "xbar"} {
   read_partitions $corners
 }
 read_db $design_file
@@ -81,13 +91,16 @@ if {[dict exists $utilization_target $level]} {
       $utilization $utilization_margin $target]
   }
 }
+if {[dict exists $utilization_limit $level] && $utilization > [dict get $utilization_limit $level]} {
+  fail [format "utilization %.2f %% is over the limit of %.1f %%" $utilization [dict get $utilization_limit $level]]
+}
 if {$slvt_pct > $max_slvt_pct} {
   fail [format "SLVT cells are %.2f %% of the cells, over %.1f %%" $slvt_pct $max_slvt_pct]
 }
 
 # PIN EDGES
 set die [$block getDieArea]
-set edges [concat $common_edges [dict get $level_edges $level]]
+set edges [concat $common_edges [dict get $level_edges $flow_level]]
 set checked 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
