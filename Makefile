@@ -197,27 +197,36 @@ endef
 $(foreach level,slice ingress,$(eval $(call placed_partition_views,$(level))))
 
 # HAND-OFF VIEWS
-# What the receiver of a level takes, in build/views/LEVEL: the GDS, the abstract and a Liberty
+# What the receiver of a level takes, in build/views/NAME: the GDS, the abstract and a Liberty
 # for each corner, the netlist and its parasitics, the constraints of each mode as the timer
-# writes them once read, and the pin table. A level joins with $(call handoff_views,LEVEL).
+# writes them once read, and the pin table. A level joins with $(call handoff_views,NAME). A
+# level of the narrowed revision names the base level whose scripts built it, its folder and
+# its partitions' views.
 .PHONY: views
 HANDOFF_DIR := $(BUILD)/views
-handoff_of = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP_$(1)),.gds .lef .v _pins.csv \
+handoff_build = $(or $(HANDOFF_BUILD_$(1)),$(BUILD)/$(1))
+handoff_level = $(or $(HANDOFF_LEVEL_$(1)),$(1))
+handoff_abstracts = $(if $(HANDOFF_LEVEL_$(1)),$(HANDOFF_ABSTRACTS_$(1)),$(ABSTRACTS_$(1)))
+handoff_top = $(TOP_$(call handoff_level,$(1)))
+handoff_views_of = $(call handoff_build,$(1))/views/$(call handoff_top,$(1)).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_build,$(1))/views/$(call handoff_top,$(1))_$(corner).lib)
+handoff_of = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1)),.gds .lef .v _pins.csv \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc))
 handoff_log = $(HANDOFF_DIR)/$(1)/logs/$(2).log
 handoff_run = mkdir -p $(HANDOFF_DIR)/$(1)/logs; \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) $(2) $(PNR_RUN) $(3) > $(call handoff_log,$(1),$(4)) 2>&1 \
-	  || { tail -20 $(call handoff_log,$(1),$(4)); exit 1; }
+	LEVEL=$(call handoff_level,$(1)) BUILD_DIR=$(call handoff_build,$(1)) SDC_FILE=$(call sdc_of,$(call handoff_level,$(1))) \
+	  $(2) $(PNR_RUN) $(3) > $(call handoff_log,$(1),$(4)) 2>&1 || { tail -20 $(call handoff_log,$(1),$(4)); exit 1; }
 
 # A top has no views in the flow. The partitions' script writes them, with the partitions'
 # own views read at the same corner.
 define top_views
-$(call views_of,$(1)) &: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) flow/common/views.tcl scripts/top_views.tcl \
-	  scripts/open_chip_tracks.py
+$(call handoff_views_of,$(1)) &: $(call handoff_build,$(1))/final.gds $(call handoff_abstracts,$(1)) flow/common/views.tcl \
+	  scripts/top_views.tcl scripts/open_chip_tracks.py
 	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=$(1) VIEW_CORNER=$$$$corner BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_of,$(1)) \
-	    $(PNR_RUN) scripts/top_views.tcl > $(BUILD)/$(1)/views.$$$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/views.$$$$corner.log; exit 1; }; \
+	  LEVEL=$(call handoff_level,$(1)) VIEW_CORNER=$$$$corner BUILD_DIR=$(call handoff_build,$(1)) \
+	    SDC_FILE=$(call sdc_of,$(call handoff_level,$(1))) $(PNR_RUN) scripts/top_views.tcl \
+	    > $(call handoff_build,$(1))/views.$$$$corner.log 2>&1 \
+	    || { tail -20 $(call handoff_build,$(1))/views.$$$$corner.log; exit 1; }; \
 	done
 endef
 
@@ -227,31 +236,35 @@ endef
 define handoff_rules
 views: $(call handoff_of,$(1))
 
-$(HANDOFF_DIR)/$(1)/$(TOP_$(1)).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1)).gds: $(call handoff_build,$(1))/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(filter %.lef %.lib,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/%: $(BUILD)/$(1)/views/%
+$(filter %.lef %.lib,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/%: $(call handoff_build,$(1))/views/%
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(filter %.v %.spef,$(call handoff_of,$(1))) &: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) scripts/write_spef.tcl
+$(filter %.v %.spef,$(call handoff_of,$(1))) &: $(call handoff_build,$(1))/final.gds $(call handoff_abstracts,$(1)) \
+	  scripts/write_spef.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/logs
-	CHECK_LEVEL=$(1) CHECK_DESIGN=$(BUILD)/$(1)/final.odb NETLIST_FILE=$(HANDOFF_DIR)/$(1)/$(TOP_$(1)).v \
-	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(TOP_$(1))_$(firstword $(VIEW_CORNERS)).spef \
+	CHECK_LEVEL=$(1) CHECK_DESIGN=$(call handoff_build,$(1))/final.odb NETLIST_FILE=$(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1)).v \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_$(firstword $(VIEW_CORNERS)).spef \
 	  $(PNR_RUN) scripts/write_spef.tcl > $(call handoff_log,$(1),netlist) 2>&1 \
 	  || { tail -20 $(call handoff_log,$(1),netlist); exit 1; }
 	$(foreach corner,$(wordlist 2,$(words $(VIEW_CORNERS)),$(VIEW_CORNERS)),cp \
-	  $(HANDOFF_DIR)/$(1)/$(TOP_$(1))_$(firstword $(VIEW_CORNERS)).spef $(HANDOFF_DIR)/$(1)/$(TOP_$(1))_$(corner).spef;)
+	  $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_$(firstword $(VIEW_CORNERS)).spef \
+	  $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_$(corner).spef;)
 
-$(filter %.sdc,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/$(TOP_$(1))_%.sdc: $(BUILD)/$(1)/final.gds \
-	  $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) scripts/mode_sdc.tcl
+$(filter %.sdc,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_%.sdc: \
+	  $(call handoff_build,$(1))/final.gds $(call sdc_of,$(call handoff_level,$(1))) $(call handoff_abstracts,$(1)) \
+	  scripts/mode_sdc.tcl
 	$$(call handoff_run,$(1),VIEW_MODE=$$* SDC_OUT=$$@,scripts/mode_sdc.tcl,$$*)
 
-$(HANDOFF_DIR)/$(1)/$(TOP_$(1))_pins.csv: $(BUILD)/$(1)/final.gds $(ABSTRACTS_$(1)) scripts/pin_table.tcl
+$(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_pins.csv: $(call handoff_build,$(1))/final.gds $(call handoff_abstracts,$(1)) \
+	  scripts/pin_table.tcl
 	$$(call handoff_run,$(1),PIN_TABLE=$$@,scripts/pin_table.tcl,pins)
 endef
-handoff_views = $(eval $(call handoff_rules,$(1)))$(if $(ABSTRACTS_$(1)),$(eval $(call top_views,$(1))))
+handoff_views = $(eval $(call handoff_rules,$(1)))$(if $(call handoff_abstracts,$(1)),$(eval $(call top_views,$(1))))
 
 $(call handoff_views,slice)
 $(call handoff_views,ingress)

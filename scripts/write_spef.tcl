@@ -1,9 +1,17 @@
 set level $::env(CHECK_LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set ::env(BUILD_DIR) [file join $root build $level]
-set ::env(SDC_FILE) [file join $root constraints $level.sdc]
-source $root/flow/$level/setup.tcl
+# A level of the narrowed revision is built by its base level's scripts, in a folder of its own.
+set base_levels [dict create ingress_narrow ingress xbar_narrow xbar]
+set flow_level $level
+set build_level $level
+if {[dict exists $base_levels $level]} {
+  set flow_level [dict get $base_levels $level]
+  set build_level [file join narrow $flow_level]
+}
+set ::env(BUILD_DIR) [file join $root build $build_level]
+set ::env(SDC_FILE) [file join $root constraints $flow_level.sdc]
+source $root/flow/$flow_level/setup.tcl
 
 read_kit SS
 if {[info procs read_partitions] ne ""} {
