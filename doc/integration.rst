@@ -332,14 +332,13 @@ East strip and the narrowed revision
 
 The east strip runs from the slices' east edge at x = 298.512 um to the die edge at 321.0 um. It is 22.488 um wide, against the 22.26 um that 6% of the width plus 3 um asks for. It holds no top logic, only straps, the ring-out route and fill, and the ingress partition reaches into it to x = 317.52 um. The one exception lies in the 3 um that the narrowed revision keeps, where a column of rows 2.65 um wide beside slice 3's ring-out pins holds the buffers at those pins and the last ring repeater.
 
-After base sign-off the east 6% of the width (19.26 um) goes to the packet-buffer controller. The narrowed revision differs from the base plane in these points:
+After base sign-off the east 6% of the width goes to the packet-buffer controller. The narrowed revision (runs/19) differs from the base plane in these points:
 
-- The die is about 301.7 um wide (321.0 um less the cut) and keeps its height of 671.76 um. About 3.2 um remains east of the slices, enough for the ring-out column.
-- The north, south and west pins stay in place, unchanged in shape and layer. The east pins keep their order and their offsets from the south edge and move west with the edge.
-- The slices are reused byte for byte as signed off. The ingress partition is rehardened on its narrower strip at up to 54% utilization.
-- The base plane's last M9 pair stands in the strip (VDD at x = 298.884 to 300.484 um, VSS at 301.484 to 303.084 um), and the VSS strap crosses the new edge. The supply pins at the east side therefore differ from the base plane's.
-
-The narrowed revision's figures are in the README when it is built.
+- The die is 301.704 x 671.76 um (202,673 um2). The cut of 19.296 um is the smallest whole number of 0.144 um steps, the common pitch of M3, M4 and M5, that reaches 6%.
+- The north, south and west pins stay in place, unchanged in shape and layer. The 17 east pins keep their order and their offsets from the south edge and move west by 19.296 um.
+- The slices are the base's files in the base's places. The ingress partition is rehardened at 295.056 x 21.6 um (51.53% routed) and signed off.
+- The base plane's last M9 pair stands in the strip, and its VSS strap (x = 301.484 to 303.084 um) crossed the new edge and is removed, so the narrowed plane has 25 supply pins on M9. Its abstract leaves 1,394 of its 1,572 chip M7 tracks open (``make views``).
+- The narrowed ingress partition is signed off, and the narrowed top is not: its misses stand in the table below.
 
 Estimates
 ---------
@@ -385,6 +384,12 @@ The top is not signed off. Its whole sign-off run (runs/17) passes every check b
    * - slice equivalence to the RTL
      - the rtl check proves the final netlist with ``scan_en`` at 0 only
      - 16
+   * - narrowed top setup, slew and clock slew at SS and TT
+     - -47.4 ps on ``egr_credit[8]`` into slice 0, -9.8 ps on slice 0's egress outputs, slew at 2 pins up to 0.3262 ns, clock slew 62.1 ps at the last ring repeater (limit 60 ps)
+     - 19
+   * - narrowed die area
+     - 202,673 um2 against at most 198,000 um2
+     - 19
    * - whole build
      - ``make signoff`` not yet run end to end from a clean checkout
-     - 17
+     - 17, 19

@@ -467,7 +467,7 @@ The ingress partition becomes as wide as a slice and ends at the slices' east ed
 
 The ingress partition starts from the base floorplan, with the synthesized netlist and its scan flops, and takes new rows, taps, pins on the east edge and grid. It is then placed, routed and timed by the base's own stage scripts, except that its chains keep the base's order, so that every flop keeps its scan input and the base's scan patterns still apply. The top keeps its routed layout. Its east pins move west by the cut, supply shapes past the new edge are removed, horizontal straps are cut back to the core, and the M6 to M7 vias over the part of the ingress strip that is gone are removed with it. Only the nets whose pins moved or whose wires crossed the new edge are routed again.
 
-The rehardened partition drives some outputs up to 100 ps later than the base one (``ing_credit`` among them), and the top's hold buffers on those paths, sized for the base, then broke setup by up to 106 ps in the router's timing (16 outputs). On each such path the hold buffers nearest its end are removed, as far as hold at FF allows with 12 ps to spare, and the top's routed hold repair then runs as in the base.
+The rehardened partition drives some outputs up to 100 ps later than the base one (``ing_credit`` among them), and the top's hold buffers on those paths, sized for the base, then broke setup by up to 117 ps in the router's timing. On each such path the hold buffers on the single-load stretch before its end are removed, nearest the end first, as far as hold at FF allows with 12 ps to spare, and the top's routed hold repair and hold ECO then run as in the base. A DEF carries no layer rules, so the ECO sets the M6 and M7 rule of the ring-out column's clock nets again before it routes.
 
 Port budgets
 ------------

@@ -287,5 +287,25 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - not run
      - not run
      - not recorded
+   * - 19 narrowed ingress partition
+     - 8e16340
+     - ingress_narrow
+     - GDS, views, whole sign-off PASS
+     - +7.2 / +679.3 (sign-off +13.9)
+     - 0
+     - +8.1 ps FF (sign-off +6.7)
+     - not run
+     - 0 router
+     - 3,180, 51.5%
+   * - 19 narrowed top
+     - 8e16340
+     - xbar_narrow
+     - GDS, views, whole sign-off OPEN (slack, slew, clock slew, die area listed)
+     - -18.8 / +562.9 (sign-off -47.4)
+     - -28.4
+     - +10.4 ps FF (sign-off +0.6)
+     - allowed, none left
+     - 0 router
+     - 3,762, 18.9% of the free core
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.
