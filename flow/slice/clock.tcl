@@ -21,16 +21,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-# SETUP AND HOLD AT BOTH CORNERS
+# SETUP AT BOTH CORNERS, AND HOLD IF REPAIRED BEFORE ROUTING
 repair_design
 repair_timing -setup
 
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set hold_buffers [count_cells hold*]
 
 # PORT BUFFERS
-# Most inputs have a hold buffer by now. The rest get a buffer of their own, and the long wires
-# behind the new buffers are repaired for slew.
+# Inputs without a buffer of their own (a hold buffer, where hold is repaired before routing) get
+# one, and the long wires behind the new buffers are repaired for slew.
 puts "port buffers: [buffer_bare_ports $scan_port_buffer {core_clk ring_clk}]"
 detailed_placement
 estimate_parasitics -placement

@@ -16,12 +16,14 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $build_dir/route.congestion.rpt {*}$route_congestion_option
 
-# SETUP AND HOLD AT BOTH CORNERS
+# SETUP AT BOTH CORNERS, AND HOLD IF REPAIRED BEFORE ROUTING
 # Only the nets that repair changes are routed again, so the rest keep their routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 # Slews grow from this estimate to the extracted wires: at sign-off 46 pins of the first routed
 # slice were up to 35 ps over the 320 ps limit.
 repair_design -slew_margin 20

@@ -43,10 +43,13 @@ set clock_sink_slew 60
 # 6.7 ps, but the routed slice took about as many hold cells (5,734 against 5,809), lost 20 ps
 # of setup and left port registers 53 ps from the mean arrival at sign-off (runs/16).
 set clock_skew 0
-# Hold is met without margin before routing, and again with a small one after routing, with the
-# fast corner alone as sign-off times it. A routed margin of 30 ps with both corners loaded took
-# 17,508 hold buffers on this slice.
+# Hold is repaired once, after routing, at a small margin with the fast corner alone as sign-off
+# times it. A routed margin of 30 ps with both corners loaded took 17,508 hold buffers on this
+# slice. Repaired also before routing, on estimates with both corners loaded, hold took 6,084
+# cells, and on the routed slice at sign-off 4,561 of them sat on paths with over 30 ps of hold
+# slack at the fast corner, among them four on each egress credit input (runs/21).
 set hold_margin 0
+set hold_repair_before_route 0
 set routed_hold_margin 8
 # Hold repair may also take the kit's delay cells, which the platform bars with the rest of its
 # *xp* cells.

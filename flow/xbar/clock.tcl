@@ -49,16 +49,18 @@ keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
 detailed_placement
 estimate_parasitics -placement
 
-# SETUP AND HOLD AT BOTH CORNERS
+# SETUP AT BOTH CORNERS, AND HOLD IF REPAIRED BEFORE ROUTING
 repair_design
 repair_timing -setup
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 set hold_buffers [count_cells hold*]
 
 # PORT BUFFERS
-# Most inputs have a hold buffer by now. The rest get a buffer of their own, and the long wires
-# behind the new buffers are repaired for slew.
+# Inputs without a buffer of their own (a hold buffer, where hold is repaired before routing) get
+# one, and the long wires behind the new buffers are repaired for slew.
 puts "port buffers: [buffer_bare_ports $scan_port_buffer {core_clk ring_clk}]"
 detailed_placement
 estimate_parasitics -placement

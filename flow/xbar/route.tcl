@@ -58,12 +58,14 @@ global_route -end_incremental {*}$route_congestion_option
 keep_partition_feeds 1
 keep_nets_on_layers [lmap net [partition_feed_nets] {$net getName}] $feed_layers
 
-# SETUP AND HOLD AT BOTH CORNERS
+# SETUP AT BOTH CORNERS, AND HOLD IF REPAIRED BEFORE ROUTING
 # Only the nets that repair changes are routed again, so the rest keep their routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 set west_nets [critical_west_edge_nets]
@@ -87,7 +89,8 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer {*}[route_time_limit $route_time_limit]
+  -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration \
+  {*}[route_time_limit $route_time_limit]
 check_antennas
 
 # ROUTED REPAIR

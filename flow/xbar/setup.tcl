@@ -155,10 +155,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_slew 60
 set clock_skew 0
-# Hold is met without margin before routing, and again after routing at a small margin in a
-# session of the fast corner alone, as sign-off times it. A routed margin of 30 ps with both
-# corners loaded took 11,126 hold buffers (runs/12).
+# Hold is repaired once, after routing, at a small margin in a session of the fast corner alone, as
+# sign-off times it. A routed margin of 30 ps with both corners loaded took 11,126 hold buffers
+# (runs/12). Repaired also before routing, on estimates with both corners loaded and before the
+# partition feeds were trimmed on extracted wires, hold took 9,599 cells, and at sign-off 7,813 of
+# them sat on paths with over 60 ps of hold slack at the fast corner (runs/21).
 set hold_margin 0
+set hold_repair_before_route 0
 set routed_hold_margin 8
 set hold_buffer_percent 50
 set macro_clock_advance {}
@@ -191,10 +194,15 @@ set partition_output_reach 2.0
 
 # ROUTING
 # Global routing goes on with whatever overflow it leaves, a few gcells since the margins have
-# rows, and detailed routing stops after ten minutes, so that timing and the GDS can always be
-# judged.
+# rows. Detailed routing of the whole top does not converge: from its sixth iteration on it swings
+# between about 270 and 360 shorts on M7 (runs/20). It used to stop on a wall-clock limit of ten
+# minutes, which a loaded machine reached some iterations sooner, so that one commit gave two
+# layouts (hold cells 9,599 against 10,064). It now stops after a fixed count of iterations, as
+# many as an unloaded run reached within the old limit; the ECO steps after it clear what is left.
+# The time limit stays only as a bound that no run should reach.
 set route_adjustments {M2 0.05 M3 0 M4 0 M5 0 M6 0 M7 0}
 set route_bottom_layer M2
 set route_congestion_option -allow_congestion
-set route_time_limit 600
+set route_time_limit 3600
+set route_end_iteration 24
 set route_top_layer M7
