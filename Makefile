@@ -71,13 +71,15 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 # Stages after placement: each reads the one before it.
 stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(LEVEL_TCL_$(1)) $(addprefix flow/$(1)/,setup.tcl $(addsuffix .tcl,$(2))) tools/tools.mk $(PNR_HOOKS)
 
-# Scripts of the routing stage, each in a session of its own. Every level repairs hold last,
-# in a session of the fast corner alone. The top then pads the hold ends that sign-off's timer
-# reads short, with a script of OpenROAD's that its stamp takes in too.
+# Scripts of the routing stage, each in a session of its own. Every level repairs hold in a
+# session of the fast corner alone, and then runs the routed ECO (flow/common/eco.tcl). The top
+# last pads the hold ends that sign-off's timer reads short, with a script of OpenROAD's that its
+# stamp takes in too: after the ECO, whose routing moves the wires beside the partition clock
+# feeds (runs/21).
 ROUTE_STEPS := route hold
-ROUTE_STEPS_xbar := hold_eco
+ROUTE_LAST_STEPS_xbar := hold_eco
 ROUTE_TCL_xbar := flow/xbar/hold_check.tcl
-route_steps = $(ROUTE_STEPS) $(ROUTE_STEPS_$(1))
+route_steps = $(ROUTE_STEPS) $(ROUTE_LAST_STEPS_$(1))
 
 $(BUILD)/%/scan.stamp: $(BUILD)/%/place.odb FORCE
 	$(call refresh_stamp,$< $(call stage_inputs,$*,scan),$(PNR_VERSION))
@@ -143,11 +145,13 @@ $(BUILD)/%/clock.odb: $(BUILD)/%/clock.stamp
 	$(call stage_timing,clock)
 
 # ROUTING
-# The routed ECO, the same stage at every level, comes last.
+# The routed ECO, the same stage at every level, follows the level's own steps; the top's hold
+# ECO comes after it.
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
-	$(foreach step,$(call route_steps,$*),$(call run_stage,$(step));)
+	$(foreach step,$(ROUTE_STEPS),$(call run_stage,$(step));)
 	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(foreach step,$(ROUTE_LAST_STEPS_$*),$(call run_stage,$(step));)
 	$(call stage_timing,route)
 
 # FINAL DATABASE AND GDS

@@ -89,8 +89,8 @@ $(NARROW_INGRESS_VIEWS) &: $(NARROW)/ingress/final.gds flow/common/views.tcl
 
 # TOP
 # The ECO starts from the base top's final DEF, on the narrowed ingress partition's views and the
-# slices' own. The top's routed hold repair, the routed ECO of every level and the final stage
-# follow, as in the base.
+# slices' own. The top's routed hold repair, the routed ECO of every level, the top's hold ECO and
+# the final stage follow, as in the base.
 NARROW_ABSTRACTS_xbar = $(call views_of,slice) $(NARROW_INGRESS_VIEWS)
 NARROW_GDS_xbar = $(BUILD)/slice/final.gds $(NARROW)/ingress/final.gds
 
@@ -105,9 +105,9 @@ $(NARROW)/xbar/route.odb: $(NARROW)/%/route.odb: $(NARROW)/%/route.stamp
 	BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) eco/xbar_timing.tcl > $(@D)/route_timing.log 2>&1 \
 	  || { tail -20 $(@D)/route_timing.log; exit 1; }
 	$(call run_stage,hold)
-	$(call run_stage,hold_eco)
 	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(call run_stage,hold_eco)
 	$(call stage_timing,route)
 
 $(NARROW)/xbar/final.stamp: $(NARROW)/xbar/route.odb flow/common/gds.py $(NARROW_GDS_xbar) FORCE

@@ -23,7 +23,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 remove_fillers
 set index 0
-for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+# The layout is checked once more after the last round's routing, and what that check lists is
+# reported and left for sign-off.
+for {set round 1} {$round <= $eco_hold_rounds + 1} {incr round} {
   write_def $build_dir/hold_check.def
   exec env BUILD_DIR=$build_dir SDC_FILE=$sdc_file HOLD_MARGIN=$routed_hold_margin \
     HOLD_CHECK_DEF=$build_dir/hold_check.def \
@@ -37,6 +39,10 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   }
   close $in
   if {[llength $ends] == 0} {
+    break
+  }
+  if {$round > $eco_hold_rounds} {
+    puts "eco hold: [llength $ends] ends left under the margin after $eco_hold_rounds rounds"
     break
   }
   begin_edits
