@@ -71,6 +71,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       set x [expr {($x + $driver_x) / 2}]
       set y [expr {($y + $driver_y) / 2}]
     }
+    # Where the level offers a place for it (the top, whose rows lie only in channels and margins
+    # and are crowded beside the partitions' pins), the buffer goes to the nearest free place on a
+    # row. Halfway over a partition, a buffer for a slice's side pin was legalized 260 um away,
+    # and the pin then drove 1.27 ns of slew (runs/21).
+    if {[llength [info procs free_row_point]] > 0} {
+      lassign [free_row_point $x $y [[[ord::get_db] findMaster $eco_buffer] getWidth]] x y
+    }
     set db_net [$block findNet $net]
     if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
       puts "eco slew: net $net is kept from repair, left as it is"

@@ -407,6 +407,57 @@ proc nearest_row_point {x y} {
   return $best
 }
 
+# The point nearest to x and y (microns) where a cell of the given width (database units) fits
+# on a row between the placed cells, or the nearest row point where no row has room.
+proc free_row_point {x y width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set best ""
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set dy [expr {abs($row_y / double($dbu) - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set used {}
+    if {[dict exists $taken $row_y]} {
+      set used [lsort -integer -index 0 [dict get $taken $row_y]]
+    }
+    set start [$box xMin]
+    foreach span [concat $used [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span from to
+      if {$from - $start >= $width} {
+        set want [expr {round($x * $dbu)}]
+        set px [expr {min(max($want, $start), $from - $width)}]
+        set px [expr {[$box xMin] + (($px - [$box xMin]) / $site) * $site}]
+        if {$px >= $start && $px + $width <= $from} {
+          set distance [expr {$dy + abs($px / double($dbu) - $x)}]
+          if {$distance < $best_distance} {
+            set best [list [expr {$px / double($dbu)}] [expr {$row_y / double($dbu)}]]
+            set best_distance $distance
+          }
+        }
+      }
+      set start [expr {max($start, $to)}]
+    }
+  }
+  if {$best eq ""} {
+    return [nearest_row_point $x $y]
+  }
+  return $best
+}
+
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -42,6 +42,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "ring-out column cells: [llength $ring_cells]"
 
+# The partition output buffers are legalized beside their pins and then held there, as they
+# are. Left free, repair resized some and legalization then moved them up to 150 um, into the
+# next channel, so that the partition pin drove the whole way across the slice: 73 pins over
+# the slew margin in the routed ECO, up to 600 ps (runs/21).
+detailed_placement
+foreach inst $output_buffers {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus LOCKED
+}
+
 # SLEW, LOAD AND FANOUT
 estimate_parasitics -placement
 repair_design
