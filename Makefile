@@ -73,12 +73,13 @@ stage_inputs = $(call sdc_of,$(1)) $(ABSTRACTS_$(1)) $(FLOW_COMMON) $(LEVEL_TCL_
 
 # Scripts of the routing stage, each in a session of its own. Every level repairs hold in a
 # session of the fast corner alone, and then runs the routed ECO (flow/common/eco.tcl). The top
-# last pads the hold ends that sign-off's timer reads short, with a script of OpenROAD's that its
-# stamp takes in too: after the ECO, whose routing moves the wires beside the partition clock
+# then upsizes the small buffers on the paths that sign-off's timer reads short of setup, and last
+# pads the hold ends that it reads short, each with a script of OpenROAD's that its stamp takes in
+# too: the hold ECO after the others, whose routing moves the wires beside the partition clock
 # feeds (runs/21).
 ROUTE_STEPS := route hold
-ROUTE_LAST_STEPS_xbar := hold_eco
-ROUTE_TCL_xbar := flow/xbar/hold_check.tcl
+ROUTE_LAST_STEPS_xbar := setup_eco hold_eco
+ROUTE_TCL_xbar := flow/xbar/setup_check.tcl flow/xbar/hold_check.tcl
 route_steps = $(ROUTE_STEPS) $(ROUTE_LAST_STEPS_$(1))
 
 $(BUILD)/%/scan.stamp: $(BUILD)/%/place.odb FORCE

@@ -89,14 +89,15 @@ $(NARROW_INGRESS_VIEWS) &: $(NARROW)/ingress/final.gds flow/common/views.tcl
 
 # TOP
 # The ECO starts from the base top's final DEF, on the narrowed ingress partition's views and the
-# slices' own. The top's routed hold repair, the routed ECO of every level, the top's hold ECO and
-# the final stage follow, as in the base.
+# slices' own. The top's routed hold repair, the routed ECO of every level, the top's setup and hold
+# ECOs and the final stage follow, as in the base.
 NARROW_ABSTRACTS_xbar = $(call views_of,slice) $(NARROW_INGRESS_VIEWS)
 NARROW_GDS_xbar = $(BUILD)/slice/final.gds $(NARROW)/ingress/final.gds
 
 $(NARROW)/xbar/route.stamp: $(BUILD)/xbar/final.gds $(NARROW_ABSTRACTS_xbar) $(NARROW)/slice/views/xbar_slice.lef FORCE
 	$(call refresh_stamp,$(BUILD)/xbar/final.def $(call sdc_of,xbar) $(NARROW_ABSTRACTS_xbar) $(FLOW_COMMON) $(LEVEL_TCL_xbar) \
-	  flow/xbar/setup.tcl flow/xbar/hold.tcl flow/xbar/hold_eco.tcl flow/xbar/hold_check.tcl eco/plane.tcl eco/xbar_narrow.tcl \
+	  flow/xbar/setup.tcl flow/xbar/hold.tcl flow/xbar/setup_eco.tcl flow/xbar/setup_check.tcl flow/xbar/hold_eco.tcl \
+	  flow/xbar/hold_check.tcl eco/plane.tcl eco/xbar_narrow.tcl \
 	  eco/xbar_timing.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION))
 
 $(NARROW)/xbar/route.odb: $(NARROW)/%/route.odb: $(NARROW)/%/route.stamp
@@ -107,6 +108,7 @@ $(NARROW)/xbar/route.odb: $(NARROW)/%/route.odb: $(NARROW)/%/route.stamp
 	$(call run_stage,hold)
 	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(call run_stage,setup_eco)
 	$(call run_stage,hold_eco)
 	$(call stage_timing,route)
 

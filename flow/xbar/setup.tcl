@@ -189,7 +189,9 @@ set eco_net_layers M6-M7
 
 # PARTITION OUTPUTS
 # A buffer on the row beside every partition output, since the views are timed for 5 fF there.
-set partition_output_buffer BUFx8_ASAP7_75t_L
+# The buffers are held in place and kept from repair, so they are the strong kind: a BUFx8 drove
+# 36.7 fF of the wire from slice 0's row_part_occ[98] towards its row adder (runs/21).
+set partition_output_buffer BUFx12f_ASAP7_75t_L
 set partition_output_reach 2.0
 
 # ROUTING

@@ -1,0 +1,64 @@
+# Weak buffers on the paths that miss setup at the slow corner alone, as sign-off's timer sees
+# them, for the routed setup ECO. Read by OpenROAD from the routed DEF, with its own extraction.
+# BUILD_DIR, SDC_FILE, SETUP_MARGIN, SETUP_CHECK_DEF and SETUP_WEAK (a pattern of the buffer
+# masters that the ECO may upsize) come from the environment.
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/corners.tcl
+set build_dir $::env(BUILD_DIR)
+set ::env(SIGNOFF_MODE) func
+read_kit_corners {slow}
+foreach {module level} {xbar_slice slice xbar_ingress ingress} {
+  set view_dir [file join [file dirname $build_dir] $level views]
+  read_lef [file join $view_dir $module.lef]
+  read_liberty [file join $view_dir ${module}_slow.lib]
+}
+read_def $::env(SETUP_CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Cut resistances as sign-off takes them, as in the slew and hold checks.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/setup_check.spef
+read_spef $build_dir/setup_check.spef
+
+# One line for each weak buffer on the worst path of each end within the margin: the instance
+# and the slack of that end in ps. The path search takes its bound in the session's time unit,
+# and a slack comes back in seconds (as in the hold check).
+set unit [sta::unit_scale time]
+set margin [expr {$::env(SETUP_MARGIN) * 1e-12 / $unit}]
+set out [open $build_dir/setup_check.txt w]
+set ends 0
+set listed {}
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+  set slack [expr {[$end slack] * 1e12}]
+  if {$slack >= $::env(SETUP_MARGIN)} {
+    error "setup check: an end with $slack ps is not under the margin it was searched with"
+  }
+  incr ends
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    set inst [$pin instance]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set name [get_full_name $inst]
+    if {[string match $::env(SETUP_WEAK) $master] && [lsearch -exact $listed $name] < 0} {
+      lappend listed $name
+      puts $out "$name [format %.2f $slack]"
+    }
+  }
+}
+close $out
+
+# The session's worst setup slack, in ps. With no end listed it must not lie under the margin.
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$ends == 0 && $worst < $::env(SETUP_MARGIN)} {
+  error "setup check: worst setup slack [format %.2f $worst] ps is under the margin, but no end was listed"
+}
+puts "setup check: $ends ends under [format %.1f $::env(SETUP_MARGIN)] ps, [llength $listed] weak buffers on their paths, worst [format %.2f $worst] ps"
