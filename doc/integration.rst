@@ -67,18 +67,18 @@ The plane takes 3% of each rail (21 mV at 0.70 V) from the chip's static IR-drop
      - run
    * - top
      - 2.5%
-     - 1.77% (12.4 mV) with the plane at 660.9 mW, an estimate
-     - 20
+     - 1.68% on VDD (11.7 mV) and 1.53% on VSS, with the plane at 659.4 mW, an estimate
+     - 21
    * - slice
      - 0.5%
-     - 0.48% on VSS (3.385 mV) and 0.41% on VDD, an estimate
-     - 16
+     - 0.48% on VSS (3.38 mV) and 0.41% on VDD, an estimate
+     - 21
    * - ingress
      - 0.5%
      - 0.35% on VSS (2.48 mV) and 0.34% on VDD
-     - 16
+     - 21
 
-The worst drops of the top and of a slice add to at most 2.25% on a rail. At 660.9 mW and 0.70 V the plane draws about 0.94 A. Both figures are estimates.
+The worst drops of the top and of a slice add to at most 2.16% on a rail. At 659.4 mW and 0.70 V the plane draws about 0.94 A. Both figures are estimates.
 
 Clocks and port timing
 ----------------------
@@ -114,30 +114,30 @@ The port budgets count from the mean clock arrival at the top's registers. The c
      - partitions' registers against the top's mean (ps)
    * - ``core_clk``
      - SS
-     - 522.7
-     - 12.5
-     - 265.4 to 282.9
-     - -7.0 to +16.7
+     - 532.9
+     - 33.2
+     - 263.8 to 283.1
+     - -11.0 to +5.6
    * - ``core_clk``
      - FF
-     - 316.2
-     - 25.8
-     - 149.8 to 173.9
-     - -6.0 to +14.4
+     - 325.0
+     - 27.4
+     - 147.6 to 181.7
+     - -16.7 to +10.6
    * - ``ring_clk``
      - SS
-     - 378.9
-     - 12.4
-     - 273.0 to 323.1
-     - -7.4 to +19.8
+     - 373.5
+     - 16.4
+     - 268.1 to 305.9
+     - -5.6 to +8.1
    * - ``ring_clk``
      - FF
-     - 233.8
-     - 10.8
-     - 169.4 to 193.1
-     - -15.4 to +8.6
+     - 226.7
+     - 21.0
+     - 159.3 to 190.6
+     - -17.1 to +13.1
 
-These are the flow's figures for the routed top of run 17 (build/xbar/route_detailed.figures, the last stage report that gives the tree), measured from the clock port with the constraints' driving cell on it. In the clean build of runs/20 they differ from these by up to 16.6 ps (ring_clk at slice 1, slow corner) and by under 1 ps on core_clk, since the top's detailed route ends on a wall-clock limit and two builds of one commit can route differently. The flow writes them for the slow and fast corners only. They are the router's timing: sign-off's timer reads the long wires of the partition feeds slower, and put the ingress partition's clock pin 25 ps later at FF on this layout (runs/17). The top's Liberty views, built by ``make views``, take their arcs from the clock pins and so carry this latency at each corner, and the chip's timer needs no separate figure.
+These are the flow's figures for the routed top of commit 41ed0af (runs/21; build/xbar/route_detailed.figures, the last stage report that gives the tree), measured from the clock port with the constraints' driving cell on it. The flow writes them for the slow and fast corners only. They are the router's timing: sign-off's timer reads the long wires of the partition feeds slower, and put the ingress partition's clock pin 25 ps later at FF on the layout of run 17. Each routing of an ECO also moves the wires beside the feeds and their coupling, which moved the ingress partition's clock pin by up to 19 ps at FF in runs/21. The top's Liberty views, built by ``make views``, take their arcs from the clock pins and so carry this latency at each corner, and the chip's timer needs no separate figure.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +346,8 @@ Estimates
 
 The kit's memory macros (``fakeram7_64x256`` for the banks, ``fakeregfile_64x64`` for the timestamp macros) have a typical timing view only and ship no layout. All corners read the typical view with a 10% derate, and their power is what their Liberty and the limits files state (3.5 mW a bank, 1.5 mW a timestamp macro). These figures rest on them and are estimates:
 
-- the power of a slice (151.7 mW, 129.7 mW of it in the macros, runs/16) and of the plane (660.9 mW, runs/20), and the supply current derived from it
-- the static drop of the slices (0.48%, runs/16) and of the top (1.77%, runs/20)
+- the power of a slice (151.5 mW, runs/21; 129.7 mW of it in the macros in runs/16) and of the plane (659.4 mW, runs/21), and the supply current derived from it
+- the static drop of the slices (0.48%) and of the top (1.68%), runs/21
 - the timing of paths inside a slice that touch a bank or a timestamp macro
 - DRC and LVS, which take the macros as black boxes by their LEF pins
 
@@ -356,7 +356,7 @@ The merged GDS leaves the macros' cells empty, so it is not complete without the
 Open misses
 -----------
 
-The tops are not signed off. Their whole sign-off runs (runs/20) pass every check but these, which are listed in the project's pending list.
+The base top's timing closes at sign-off on the layouts of commit 41ed0af (runs/21). What stays open is listed in the project's pending list:
 
 .. list-table::
    :header-rows: 1
@@ -364,30 +364,24 @@ The tops are not signed off. Their whole sign-off runs (runs/20) pass every chec
    * - miss
      - figure
      - run
-   * - top setup at SS
-     - -43.7 ps on ``egr_credit[8]`` and ``egr_credit[12]`` into slice 0, and -13.1 ps on three of slice 0's egress outputs; each path crosses three slices
-     - 20
    * - die area
      - 215,635 um2 (321.0 x 671.76 um) against at most 198,000 um2
      - 08, 13
    * - slice utilization
-     - 34.4% routed against 46%, after three attempts at a 46% slice that did not route
-     - 08, 13, 16
+     - 33.1% routed against 46%, after three attempts at a 46% slice that did not route
+     - 08, 13, 21
    * - flat timing
-     - func setup -39.3 ps at SS on ``egr_credit[8]`` into slice 0 (narrowed: -37.2 ps); hold and shift pass
-     - 20
-   * - top hold at FF
-     - -0.8 ps at 5 of the ingress partition's data inputs in the clean build (+1.2 ps in another build of the same commit, narrowed +0.5 ps): the routed hold ECO reads these ends about 9 ps better than sign-off, and the top's detailed route ends on a wall-clock limit
-     - 20
+     - func hold -9.9 ps at FF at 8 row-adder registers on both revisions; the views read these ends at 8 ps or more; setup (+14.4 ps base, +13.2 ps narrowed) and shift pass
+     - 21
    * - slice equivalence to the RTL
      - the rtl check proves the final netlist with ``scan_en`` at 0 only
      - 16
    * - narrowed top setup at SS
-     - -45.6 ps on ``egr_credit[8]`` into slice 0, -11.1 ps on slice 0's egress outputs, the base top's misses
-     - 20
+     - -2.8 ps at ``scan_in[2]`` into the ingress partition (1 endpoint)
+     - 21
    * - narrowed die area
      - 202,673 um2 against at most 198,000 um2
      - 19
    * - whole build
-     - ``make signoff`` from a clean checkout of b791c4c gives SIGNOFF PASS at the three partitions and SIGNOFF OPEN at the two tops, on the items above
-     - 20
+     - the whole sign-off runs of 41ed0af's layouts were made on the working build, one level at a time; ``make signoff`` from a clean checkout last ran at b791c4c (runs/20)
+     - 20, 21

@@ -337,5 +337,45 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - allowed, none left
      - 0 router, 0 DRC markers at every level
      - top 3,736, 11.5%; narrowed top 3,735, 18.7% of the free core
+   * - 21 slice, hold once after routing
+     - 41ed0af
+     - slice
+     - GDS, whole sign-off PASS (27 passed)
+     - +25.2 / +759.0 (sign-off +24.8)
+     - 0
+     - sign-off +6.6 ps FF
+     - allowed, none left
+     - 0 router; sign-off DRC passes
+     - 5,927.5, 33.08%; 2,447 hold cells
+   * - 21 top, trials 1 to 7
+     - not committed
+     - xbar
+     - GDS and partial sign-off each; see runs/21
+     - sign-off -35.6 to -319
+     - 
+     - sign-off -7.5 ps to met
+     - up to 28,008 after the repair's incremental route (trial 3)
+     - 0 router
+     - 
+   * - 21 top, setup and hold ECOs
+     - 41ed0af
+     - xbar
+     - GDS, whole sign-off OPEN (28 passed; open: goals, die area listed)
+     - +18.5 / +511.5 (sign-off +3.3)
+     - 0
+     - sign-off +9.1 ps FF
+     - allowed, none left
+     - 0 router; sign-off DRC passes
+     - 3,705.7, 11.4% of the free core; 1,177 hold cells
+   * - 21 narrowed top
+     - 41ed0af
+     - xbar_narrow
+     - GDS, whole sign-off OPEN (28 passed; open: slack, goals, both listed)
+     - (sign-off -2.8, 1 endpoint, listed)
+     - 
+     - sign-off +9.1 ps FF
+     - allowed, none left
+     - 0 router
+     - 3,734.3, 18.7% of the free core
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.

@@ -37,52 +37,52 @@ slice,bench_cycles,2912
 slice,bench_port_gbps,64
 slice,bench_window_end_ns,2912
 slice,bench_window_start_ns,512
-slice,cell_area_um2,6014.56
+slice,cell_area_um2,5780.1
 slice,core_area_um2,43751.7
 slice,die_area_um2,43975.1
 slice,excepted_endpoints,308
 slice,exceptions,12
-slice,hold_slack_ns,0.007148
+slice,hold_slack_ns,0.006554
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,151.74
-slice,setup_slack_ns,0.0006
+slice,power_mw,151.462
+slice,setup_slack_ns,0.02481
 slice,synth_cells,30034
 slice,timed_endpoints,42740
-slice,wire_length_um,937003
+slice,wire_length_um,932824
 xbar,bench_cycles,2912
 xbar,bench_port_gbps,64
 xbar,bench_window_end_ns,2912
 xbar,bench_window_start_ns,512
-xbar,cell_area_um2,3681.68
+xbar,cell_area_um2,3651.87
 xbar,core_area_um2,202035
 xbar,die_area_um2,215635
 xbar,excepted_endpoints,40
 xbar,exceptions,4
-xbar,hold_slack_ns,-0.000832
+xbar,hold_slack_ns,0.009107
 xbar,max_delays_ns,1
 xbar,period_ns,1
-xbar,power_mw,660.909
-xbar,setup_slack_ns,-0.043688
+xbar,power_mw,659.362
+xbar,setup_slack_ns,0.003327
 xbar,synth_cells,3417
 xbar,timed_endpoints,21914
-xbar,wire_length_um,1.26315e+06
+xbar,wire_length_um,1.28066e+06
 xbar_narrow,bench_cycles,2912
 xbar_narrow,bench_port_gbps,64
 xbar_narrow,bench_window_end_ns,2912
 xbar_narrow,bench_window_start_ns,512
-xbar_narrow,cell_area_um2,3680.82
+xbar_narrow,cell_area_um2,3680.4
 xbar_narrow,core_area_um2,202035
 xbar_narrow,die_area_um2,202673
 xbar_narrow,excepted_endpoints,40
 xbar_narrow,exceptions,4
-xbar_narrow,hold_slack_ns,0.000543
+xbar_narrow,hold_slack_ns,0.009124
 xbar_narrow,max_delays_ns,1
 xbar_narrow,narrowed_die_area_um2,202673
 xbar_narrow,period_ns,1
-xbar_narrow,power_mw,661.454
-xbar_narrow,setup_slack_ns,-0.045571
+xbar_narrow,power_mw,659.966
+xbar_narrow,setup_slack_ns,-0.002832
 xbar_narrow,synth_cells,3417
 xbar_narrow,timed_endpoints,21914
 xbar_narrow,width_cut_pct,6.01121
-xbar_narrow,wire_length_um,1.26077e+06
+xbar_narrow,wire_length_um,1.27837e+06
