@@ -48,7 +48,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - Cores sized from synthesis area land at 55 to 75% against 46%, since routing adds 8 to 24% and the bank inputs need about five hold buffers each.
      - Cores sized from a post-route estimate; bank clock pins on the register tree and falling-edge launch ahead of hold buffers.
      - First placement and clock-tree run of each partition, with measured utilization and hold-buffer count in runs/.
-     - with hold repaired at FF alone: slice 6,084 hold cells, 34.4% routed; ingress 2,840 and 48.3%; top 4,705 (11,126 in run 12) after its tree and feeds were matched at both corners; hold cells sorted by path kind by ``make hold-groups`` (runs/16)
+     - with hold repaired once, after routing, at FF alone: slice 2,447 hold cells, 33.1% routed; top 1,177 (runs/21; 6,084 and 9,599 when hold was also repaired before routing, most of them on paths with over 30 ps of hold at sign-off); ingress 2,840 and 48.3% (runs/16); hold cells sorted by path kind by ``make hold-groups``
    * - R7
      - high
      - A slice draws about 2.8 W/mm2, so the top's drop over a slice is 2.3% at best against a 2.0% share.
