@@ -1,7 +1,7 @@
 21 Hold repaired once after routing, the hold ECO last, and a routed setup ECO
 ==============================================================================
 
-This run takes the top's hold miss of run 20 and the hold cells of every level (issue item "hold cells at their cause"), and then the top's setup. Figures marked "sign-off" come from ``signoff run signoff/NAME.toml --only parasitics,slack,clocks,electrical`` on the layout named ("partial"), or from the whole runs named at the end; "flow" figures come from the stage reports. The trials were built in a second work tree of the project at the commits named, with ``make gds-xbar``; the trial states that were not kept were never committed.
+This run takes the top's hold miss of run 20 and the hold cells of every level at their cause, and then the top's setup. Figures marked "sign-off" come from ``signoff run signoff/NAME.toml --only parasitics,slack,clocks,electrical`` on the layout named ("partial"), or from the whole runs named at the end; "flow" figures come from the stage reports. The trials were built in a second work tree of the project at the commits named, with ``make gds-xbar``; the trial states that were not kept were never committed.
 
 The hold ECO searched with a bound of zero
 ------------------------------------------
