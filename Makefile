@@ -508,8 +508,12 @@ FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_NETLISTS = $(FLAT_DIR)/slice.v $(FLAT_DIR)/ingress.v $(FLAT_DIR)/xbar.v
 FLAT_SPEFS = top $(FLAT_DIR)/xbar.spef u_ingress $(FLAT_DIR)/ingress.spef \
 	$(foreach slice,0 1 2 3,u_slice$(slice) $(FLAT_DIR)/slice.spef)
-flat_run = CHECK_MODE=$(1) CHECK_REPORT=$(FLAT_DIR)/$(2).rpt CHECK_NETLISTS="$(FLAT_NETLISTS)" CHECK_SPEFS="$(FLAT_SPEFS)" \
-	CHECK_EXTRA_SDC="$(3)" $(PNR_RUN) scripts/check_flat.tcl > $(FLAT_DIR)/$(2).log 2>&1
+# The timing is OpenSTA's, the timer that sign-off runs, one corner a session (scripts/check_flat.tcl
+# says why the router's own timer is not used here).
+STA_RUN = sta -no_splash -exit
+FLAT_CORNERS := slow fast
+flat_run = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_REPORT=$(FLAT_DIR)/$(3).rpt CHECK_NETLISTS="$(FLAT_NETLISTS)" \
+	CHECK_SPEFS="$(FLAT_SPEFS)" CHECK_EXTRA_SDC="$(4)" $(STA_RUN) scripts/check_flat.tcl > $(FLAT_DIR)/$(3).log 2>&1
 
 $(FLAT_DIR)/%.spef $(FLAT_DIR)/%.v: $(BUILD)/%/final.gds scripts/write_spef.tcl
 	mkdir -p $(FLAT_DIR)
@@ -523,8 +527,10 @@ check-flat: check-flat-base
 check-flat-base: $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level).spef)
 	failed=0; \
 	for mode in $(MODES); do \
-	  $(call flat_run,$$mode,$$mode,) || failed=1; \
-	  grep -E "^(func|shift|partition|flat|Error)" $(FLAT_DIR)/$$mode.log; \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$$mode,$$corner,$$mode-$$corner,) || failed=1; \
+	    grep -E "^(func|shift|partition|flat|Error)" $(FLAT_DIR)/$$mode-$$corner.log; \
+	  done; \
 	done; \
 	exit $$failed
 
@@ -532,7 +538,7 @@ check-flat-base: $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level).spef)
 # must fail at the fast corner too.
 FLAT_CASE := tests/cases/flat_uncertainty.sdc
 check-flat-bad: $(foreach level,$(LEVELS),$(FLAT_DIR)/$(level).spef)
-	! $(call flat_run,func,bad,$(FLAT_CASE))
+	! $(call flat_run,func,fast,bad,$(FLAT_CASE))
 	grep -E "^func fast: setup WNS -" $(FLAT_DIR)/bad.log
 	grep "flat timing in func: negative slack" $(FLAT_DIR)/bad.log
 

@@ -227,10 +227,12 @@ $(NARROW_FLAT_DIR)/%.spef $(NARROW_FLAT_DIR)/%.v: $(NARROW)/%/final.gds scripts/
 check-flat-narrow: $(FLAT_DIR)/slice.spef $(NARROW_FLAT_DIR)/ingress.spef $(NARROW_FLAT_DIR)/xbar.spef
 	failed=0; \
 	for mode in $(MODES); do \
-	  CHECK_MODE=$$mode CHECK_REPORT=$(NARROW_FLAT_DIR)/$$mode.rpt CHECK_NETLISTS="$(NARROW_FLAT_NETLISTS)" \
-	    CHECK_SPEFS="$(NARROW_FLAT_SPEFS)" CHECK_EXTRA_SDC= $(PNR_RUN) scripts/check_flat.tcl \
-	    > $(NARROW_FLAT_DIR)/$$mode.log 2>&1 || failed=1; \
-	  grep -E "^(func|shift|partition|flat|Error)" $(NARROW_FLAT_DIR)/$$mode.log; \
+	  for corner in $(FLAT_CORNERS); do \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(NARROW_FLAT_DIR)/$$mode-$$corner.rpt \
+	      CHECK_NETLISTS="$(NARROW_FLAT_NETLISTS)" CHECK_SPEFS="$(NARROW_FLAT_SPEFS)" CHECK_EXTRA_SDC= \
+	      $(STA_RUN) scripts/check_flat.tcl > $(NARROW_FLAT_DIR)/$$mode-$$corner.log 2>&1 || failed=1; \
+	    grep -E "^(func|shift|partition|flat|Error)" $(NARROW_FLAT_DIR)/$$mode-$$corner.log; \
+	  done; \
 	done; \
 	exit $$failed
 

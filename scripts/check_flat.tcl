@@ -1,21 +1,30 @@
+# Flat timing of the plane, read by OpenSTA, the timer that sign-off runs. The router's own timer
+# gave three full-adder arcs in the row adders negative delays (-0.6 to -11.5 ps) where OpenSTA
+# gives 7.4 to 20.5 ps on the same netlists and parasitics, and so read hold -9.9 ps where OpenSTA
+# reads +35.8 ps (runs/22).
 set mode $::env(CHECK_MODE)
 set report_file $::env(CHECK_REPORT)
 set root [file dirname [file dirname [file normalize [info script]]]]
-
-set ::env(BUILD_DIR) [file join $root build xbar]
-set ::env(SDC_FILE) [file join $root constraints xbar.sdc]
-source $root/flow/xbar/setup.tcl
+source $root/flow/common/kit.tcl
+set sdc_file [file join $root constraints xbar.sdc]
 set ::env(SIGNOFF_MODE) $mode
-set corners {slow fast}
+# One corner a session, as sign-off times them.
+set corners [list $::env(CHECK_CORNER)]
+set corner_libraries {slow SS fast FF}
 set partition_instances {u_ingress u_slice0 u_slice1 u_slice2 u_slice3}
 
 # DESIGN
 # The partitions enter as their own netlists, not as abstracts, so the top is timed flat.
-read_kit_corners $corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [kit_libs [dict get $corner_libraries $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
 foreach netlist $::env(CHECK_NETLISTS) {
   read_verilog $netlist
 }
-link_design -hier xbar
+link_design xbar
 
 # Each level's parasitics, the partitions' under their instances.
 foreach {instance spef} $::env(CHECK_SPEFS) {
@@ -58,6 +67,48 @@ foreach instance $partition_instances {
     set_max_delay 1000 -ignore_clock_latency -from $from_cells -to $to_cells
     set_false_path -hold -from $from_cells -to $to_cells
   }
+}
+
+set_propagated_clock [all_clocks]
+
+# Every driver with a load must carry its parasitics. The report lists the drivers without them;
+# one that drives no pin (a full adder's unused carry) is named in the log and let stand.
+report_parasitic_annotation -report_unannotated > $report_file.annotation
+set in [open $report_file.annotation]
+set annotation [read $in]
+close $in
+file delete $report_file.annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no count of unannotated drivers in the annotation report"
+}
+set loaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads] > 0} {
+    puts "unannotated driver with loads: $name"
+    incr loaded
+  } else {
+    puts "unannotated driver without loads: $name"
+  }
+}
+puts "flat parasitics: $unannotated drivers unannotated, $loaded of them with loads"
+if {$loaded > 0} {
+  error "flat parasitics: $loaded drivers with loads have no parasitics"
 }
 
 # SLACK
