@@ -213,13 +213,14 @@ handoff_build = $(or $(HANDOFF_BUILD_$(1)),$(BUILD)/$(1))
 handoff_level = $(or $(HANDOFF_LEVEL_$(1)),$(1))
 handoff_abstracts = $(if $(HANDOFF_LEVEL_$(1)),$(HANDOFF_ABSTRACTS_$(1)),$(ABSTRACTS_$(1)))
 handoff_top = $(TOP_$(call handoff_level,$(1)))
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(call sdc_of,$(call handoff_level,$(1))))
 handoff_views_of = $(call handoff_build,$(1))/views/$(call handoff_top,$(1)).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(call handoff_build,$(1))/views/$(call handoff_top,$(1))_$(corner).lib)
 handoff_of = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1)),.gds .lef .v _pins.csv \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc))
 handoff_log = $(HANDOFF_DIR)/$(1)/logs/$(2).log
 handoff_run = mkdir -p $(HANDOFF_DIR)/$(1)/logs; \
-	LEVEL=$(call handoff_level,$(1)) BUILD_DIR=$(call handoff_build,$(1)) SDC_FILE=$(call sdc_of,$(call handoff_level,$(1))) \
+	LEVEL=$(call handoff_level,$(1)) BUILD_DIR=$(call handoff_build,$(1)) SDC_FILE=$(call handoff_sdc,$(1)) \
 	  $(2) $(PNR_RUN) $(3) > $(call handoff_log,$(1),$(4)) 2>&1 || { tail -20 $(call handoff_log,$(1),$(4)); exit 1; }
 
 # A top has no views in the flow. The partitions' script writes them, with the partitions'
@@ -229,7 +230,7 @@ $(call handoff_views_of,$(1)) &: $(call handoff_build,$(1))/final.gds $(call han
 	  scripts/top_views.tcl scripts/open_chip_tracks.py
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(call handoff_level,$(1)) VIEW_CORNER=$$$$corner BUILD_DIR=$(call handoff_build,$(1)) \
-	    SDC_FILE=$(call sdc_of,$(call handoff_level,$(1))) $(PNR_RUN) scripts/top_views.tcl \
+	    SDC_FILE=$(call handoff_sdc,$(1)) $(PNR_RUN) scripts/top_views.tcl \
 	    > $(call handoff_build,$(1))/views.$$$$corner.log 2>&1 \
 	    || { tail -20 $(call handoff_build,$(1))/views.$$$$corner.log; exit 1; }; \
 	done
@@ -261,7 +262,7 @@ $(filter %.v %.spef,$(call handoff_of,$(1))) &: $(call handoff_build,$(1))/final
 	  $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_$(corner).spef;)
 
 $(filter %.sdc,$(call handoff_of,$(1))): $(HANDOFF_DIR)/$(1)/$(call handoff_top,$(1))_%.sdc: \
-	  $(call handoff_build,$(1))/final.gds $(call sdc_of,$(call handoff_level,$(1))) $(call handoff_abstracts,$(1)) \
+	  $(call handoff_build,$(1))/final.gds $(call handoff_sdc,$(1)) $(call handoff_abstracts,$(1)) \
 	  scripts/mode_sdc.tcl
 	$$(call handoff_run,$(1),VIEW_MODE=$$* SDC_OUT=$$@,scripts/mode_sdc.tcl,$$*)
 

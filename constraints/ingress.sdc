@@ -78,13 +78,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core -max [port_budget $mode 500] $core_scan_inputs
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-# The top brings scan_in[0] to [2] from their west-edge ports down the west margin, 330 to 350 um,
-# which takes 106 to 136 ps at FF past the port's own budget (runs/22). With a minimum of 0 here
-# the partition padded each with about 100 ps of hold cells at SS, which the top then paid in
-# setup: +3.3 ps at scan_in[2], and -2.8 ps in the narrowed revision. The minimum taken is 80 ps,
-# three quarters of the least that the top gives.
-set_input_delay {*}$core -min 80 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max [port_budget $mode 550] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max [port_budget $mode 500] [get_ports {scan_in[3]}]

@@ -535,4 +535,6 @@ For a path that runs from one partition's register to another's through the top,
      - 40%
      - of the 10 ns shift period, as at the top
 
+Every minimum input delay is 0 but at the narrowed ingress partition's ``scan_in[0]`` to ``scan_in[2]``, whose minimum is 80 ps in both modes (eco/ingress_narrow.sdc). The top brings these three from their west-edge ports down the west margin, 330 to 350 um, which takes 106 to 136 ps at FF; with a minimum of 0 the partition padded each with a hold cell of about 100 ps at SS, which the top then paid in setup. The base partition keeps its minimum of 0, with which its top meets setup at ``scan_in[2]`` by 3.3 ps (runs/22).
+
 Every partition pin is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF, as the top's pins are, because the top places a repeater or register beside each one. The budgets hold against the mean clock arrival at the partition's registers. Whether the levels' budgets match is not checked by sign-off, so flat timing across the hierarchy covers it.

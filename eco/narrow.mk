@@ -3,6 +3,23 @@
 # the base's stage scripts find the partitions' views beside the top. The slices are the base's
 # own files, reached through a link.
 NARROW := $(BUILD)/narrow
+
+# The narrowed ingress partition has constraints of its own (eco/ingress_narrow.sdc says why);
+# every other narrowed level takes its base level's.
+NARROW_SDC_ingress := eco/ingress_narrow.sdc
+narrow_sdc_of = $(or $(NARROW_SDC_$(1)),$(call sdc_of,$(1)))
+narrow_run_stage = BUILD_DIR=$(@D) SDC_FILE=$(call narrow_sdc_of,$*) $(PNR_RUN) flow/$*/$(1).tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+narrow_stage_timing = for mode in $(MODES); do \
+	  LEVEL=$* TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNERS="slow fast" BUILD_DIR=$(@D) \
+	    SDC_FILE=$(call narrow_sdc_of,$*) $(PNR_RUN) flow/common/stage_timing.tcl > $(@D)/$(1).$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/$(1).$$mode.log; exit 1; }; \
+	done; \
+	LEVEL=$* TIMING_STAGE=$(1) TIMING_MODE=func TIMING_CORNERS=typical BUILD_DIR=$(@D) \
+	  SDC_FILE=$(call narrow_sdc_of,$*) $(PNR_RUN) flow/common/stage_timing.tcl > $(@D)/$(1).typical.log 2>&1 \
+	  || { tail -20 $(@D)/$(1).typical.log; exit 1; }; \
+	cat $(@D)/$(1).figures
+
 NARROW_INGRESS_VIEWS := $(NARROW)/ingress/views/xbar_ingress.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(NARROW)/ingress/views/xbar_ingress_$(corner).lib)
 
@@ -19,31 +36,31 @@ $(NARROW)/slice/views/xbar_slice.lef: | $(call views_of,slice)
 # INGRESS FLOORPLAN
 # The base floorplan, narrowed: the same netlist and scan flops, new rows, taps and grid.
 $(NARROW)/ingress/floorplan.stamp: $(BUILD)/ingress/floorplan.odb FORCE
-	$(call refresh_stamp,$< $(call sdc_of,ingress) $(FLOW_COMMON) $(addprefix flow/ingress/,setup.tcl pdn.tcl) \
+	$(call refresh_stamp,$< $(call narrow_sdc_of,ingress) $(call sdc_of,ingress) $(FLOW_COMMON) $(addprefix flow/ingress/,setup.tcl pdn.tcl) \
 	  eco/plane.tcl eco/ingress_floorplan.tcl tools/tools.mk,$(PNR_VERSION))
 
 $(NARROW)/ingress/floorplan.odb: $(NARROW)/ingress/floorplan.stamp
-	BASE_DIR=$(BUILD)/ingress BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,ingress) $(PNR_RUN) eco/ingress_floorplan.tcl \
+	BASE_DIR=$(BUILD)/ingress BUILD_DIR=$(@D) SDC_FILE=$(call narrow_sdc_of,ingress) $(PNR_RUN) eco/ingress_floorplan.tcl \
 	  > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 # INGRESS STAGES
 # The base's own stage scripts, with the stem naming the level and the folder.
 $(NARROW)/%/place.stamp: $(NARROW)/%/floorplan.odb FORCE
-	$(call refresh_stamp,$< $(call stage_inputs,$*,place),$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call stage_inputs,$*,place) $(NARROW_SDC_$*),$(PNR_VERSION))
 
 $(NARROW)/%/clock.stamp: $(NARROW)/%/scan.odb FORCE
-	$(call refresh_stamp,$< $(call stage_inputs,$*,clock),$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call stage_inputs,$*,clock) $(NARROW_SDC_$*),$(PNR_VERSION))
 
 $(NARROW)/%/route.stamp: $(NARROW)/%/clock.odb FORCE
-	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)),$(PNR_VERSION))
+	$(call refresh_stamp,$< $(call stage_inputs,$*,$(call route_steps,$*)) $(NARROW_SDC_$*),$(PNR_VERSION))
 
 $(NARROW)/%/final.stamp: $(NARROW)/%/route.odb flow/common/gds.py FORCE
-	$(call refresh_stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS),$(PNR_VERSION) $(KLAYOUT_VERSION))
+	$(call refresh_stamp,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/$*/setup.tcl tools/tools.mk $(PNR_HOOKS) $(NARROW_SDC_$*),$(PNR_VERSION) $(KLAYOUT_VERSION))
 
 $(NARROW)/%/place.odb: $(NARROW)/%/place.stamp
-	$(call run_stage,place)
+	$(call narrow_run_stage,place)
 	for mode in $(MODES); do \
-	  LEVEL=$* TIMING_MODE=$$mode BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) \
+	  LEVEL=$* TIMING_MODE=$$mode BUILD_DIR=$(@D) SDC_FILE=$(call narrow_sdc_of,$*) \
 	    $(PNR_RUN) flow/common/mode_timing.tcl > $(@D)/place.$$mode.log 2>&1 \
 	    || { tail -20 $(@D)/place.$$mode.log; exit 1; }; \
 	done
@@ -51,26 +68,26 @@ $(NARROW)/%/place.odb: $(NARROW)/%/place.stamp
 
 # The ingress chains keep the base's order.
 $(NARROW)/ingress/scan.stamp: $(NARROW)/ingress/place.odb $(BUILD)/ingress/scan_chains.txt FORCE
-	$(call refresh_stamp,$(filter-out FORCE,$^) $(call stage_inputs,ingress,) eco/ingress_scan.tcl,$(PNR_VERSION))
+	$(call refresh_stamp,$(filter-out FORCE,$^) $(call stage_inputs,ingress,) $(NARROW_SDC_ingress) eco/ingress_scan.tcl,$(PNR_VERSION))
 
 $(NARROW)/ingress/scan.odb: $(NARROW)/ingress/scan.stamp
-	BASE_DIR=$(BUILD)/ingress BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,ingress) $(PNR_RUN) eco/ingress_scan.tcl \
+	BASE_DIR=$(BUILD)/ingress BUILD_DIR=$(@D) SDC_FILE=$(call narrow_sdc_of,ingress) $(PNR_RUN) eco/ingress_scan.tcl \
 	  > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
 
 $(NARROW)/%/scan_chains.txt: $(NARROW)/%/scan.odb ;
 
 $(NARROW)/%/clock.odb: $(NARROW)/%/clock.stamp
-	$(call run_stage,clock)
-	$(call stage_timing,clock)
+	$(call narrow_run_stage,clock)
+	$(call narrow_stage_timing,clock)
 
 $(NARROW)/%/route.odb: $(NARROW)/%/route.stamp
-	$(foreach step,$(call route_steps,$*),$(call run_stage,$(step));)
-	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco.log 2>&1 \
+	$(foreach step,$(call route_steps,$*),$(call narrow_run_stage,$(step));)
+	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call narrow_sdc_of,$*) $(PNR_RUN) flow/common/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
-	$(call stage_timing,route)
+	$(call narrow_stage_timing,route)
 
 $(NARROW)/%/final.gds: $(NARROW)/%/final.stamp
-	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call sdc_of,$*) $(PNR_RUN) flow/common/final.tcl > $(@D)/final.log 2>&1 \
+	LEVEL=$* BUILD_DIR=$(@D) SDC_FILE=$(call narrow_sdc_of,$*) $(PNR_RUN) flow/common/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
 	klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
@@ -80,9 +97,9 @@ $(NARROW)/%/final.gds: $(NARROW)/%/final.stamp
 	mv $@.tmp $@
 
 # INGRESS VIEWS
-$(NARROW_INGRESS_VIEWS) &: $(NARROW)/ingress/final.gds flow/common/views.tcl
+$(NARROW_INGRESS_VIEWS) &: $(NARROW)/ingress/final.gds flow/common/views.tcl $(NARROW_SDC_ingress)
 	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=ingress VIEW_CORNER=$$corner BUILD_DIR=$(NARROW)/ingress SDC_FILE=$(call sdc_of,ingress) \
+	  LEVEL=ingress VIEW_CORNER=$$corner BUILD_DIR=$(NARROW)/ingress SDC_FILE=$(call narrow_sdc_of,ingress) \
 	    $(PNR_RUN) flow/common/views.tcl > $(NARROW)/ingress/views.$$corner.log 2>&1 \
 	    || { tail -20 $(NARROW)/ingress/views.$$corner.log; exit 1; }; \
 	done
@@ -239,6 +256,7 @@ check-flat-narrow: $(FLAT_DIR)/slice.spef $(NARROW_FLAT_DIR)/ingress.spef $(NARR
 # HAND-OFF VIEWS
 # The narrowed levels' views, built by the base levels' view scripts in the narrowed folders.
 HANDOFF_LEVEL_ingress_narrow := ingress
+HANDOFF_SDC_ingress_narrow := $(NARROW_SDC_ingress)
 HANDOFF_BUILD_ingress_narrow := $(NARROW)/ingress
 HANDOFF_LEVEL_xbar_narrow := xbar
 HANDOFF_BUILD_xbar_narrow := $(NARROW)/xbar

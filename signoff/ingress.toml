@@ -72,13 +72,6 @@ modes = ["func"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# The top's west margin brings scan_in[0] to [2] to these pins 106 ps or more after their ports
-# at FF, so their minimum is 80 ps (constraints/ingress.sdc, runs/22).
-[[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
-modes = ["func"]
-input_ns = [0.08, 0.5]
-
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -86,11 +79,6 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.55]
 
 # PORT BUDGETS, SCAN SHIFT
-[[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
-modes = ["shift"]
-input_ns = [0.08, 4.0]
-
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

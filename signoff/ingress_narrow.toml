@@ -10,11 +10,11 @@ gds = "build/narrow/ingress/final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/ingress.sdc"]
+sdc = ["eco/ingress_narrow.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ingress.sdc"]
+sdc = ["eco/ingress_narrow.sdc"]
 
 # MACROS
 # The partition has no macros, but the bench runs the whole plane and needs the slices' models.
@@ -74,7 +74,7 @@ input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
 # The top's west margin brings scan_in[0] to [2] to these pins 106 ps or more after their ports
-# at FF, so their minimum is 80 ps (constraints/ingress.sdc, runs/22).
+# at FF, so their minimum is 80 ps (eco/ingress_narrow.sdc, runs/22).
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
 modes = ["func"]
