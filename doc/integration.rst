@@ -137,7 +137,7 @@ The port budgets count from the mean clock arrival at the top's registers. The c
      - 159.3 to 190.6
      - -17.1 to +13.1
 
-These are the flow's figures for the routed top of commit 41ed0af (runs/21; build/xbar/route_detailed.figures, the last stage report that gives the tree), measured from the clock port with the constraints' driving cell on it. The flow writes them for the slow and fast corners only. They are the router's timing: sign-off's timer reads the long wires of the partition feeds slower, and put the ingress partition's clock pin 25 ps later at FF on the layout of run 17. Each routing of an ECO also moves the wires beside the feeds and their coupling, which moved the ingress partition's clock pin by up to 19 ps at FF in runs/21. The top's Liberty views, built by ``make views``, take their arcs from the clock pins and so carry this latency at each corner, and the chip's timer needs no separate figure.
+These are the flow's figures for the routed top of commit 41ed0af, whose figures the clean build of e20b983 gives again (runs/21, runs/22; build/xbar/route_detailed.figures, the last stage report that gives the tree), measured from the clock port with the constraints' driving cell on it. The flow writes them for the slow and fast corners only. They are the router's timing: sign-off's timer reads the long wires of the partition feeds slower, and put the ingress partition's clock pin 25 ps later at FF on the layout of run 17. Each routing of an ECO also moves the wires beside the feeds and their coupling, which moved the ingress partition's clock pin by up to 19 ps at FF in runs/21. The top's Liberty views, built by ``make views``, take their arcs from the clock pins and so carry this latency at each corner, and the chip's timer needs no separate figure.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,8 @@ After base sign-off the east 6% of the width goes to the packet-buffer controlle
 - The slices are the base's files in the base's places. The ingress partition is rehardened at 295.056 x 21.6 um (51.53% routed) and signed off.
 - The base plane's last M9 pair stands in the strip, and its VSS strap (x = 301.484 to 303.084 um) crossed the new edge and is removed, so the narrowed plane has 25 supply pins on M9. Its abstract leaves 1,394 of its 1,572 chip M7 tracks open (``make views``).
 - The ring-out column's leaf clock nets run up M7 in the strip in the base. The narrowed top routes them inside the new edge, with a clock repeater midway on each of the ten whose registers stand more than 60 um from their leaf buffer (runs/20), so the last ring repeater's registers are clocked through one more buffer than in the base.
-- The narrowed ingress partition is signed off, and the narrowed top is not: its misses stand in the table below.
+- The narrowed ingress partition's ``scan_in[0]`` to ``scan_in[2]`` carry a hold minimum of 80 ps (its own constraints, eco/ingress_narrow.sdc), which the top's west-margin wires give (106 to 136 ps at FF), so the partition pads them no more and the top keeps the setup that the pad took (runs/22). The chip sees no change at the top's ports.
+- The narrowed ingress partition is signed off; the narrowed top passes every check but its die-area goal, listed in the table below.
 
 Estimates
 ---------
@@ -356,7 +357,7 @@ The merged GDS leaves the macros' cells empty, so it is not complete without the
 Open misses
 -----------
 
-The base top's timing closes at sign-off on the layouts of commit 41ed0af (runs/21). What stays open is listed in the project's pending list:
+Both tops' timing closes at sign-off, and flat timing across the hierarchy passes, in ``make signoff`` on a clean checkout of commit e20b983 (runs/22). What stays open: the die areas and the slice's utilization stand in the project's pending list, and the slice's equivalence is a limit of the check, recorded in runs/16.
 
 .. list-table::
    :header-rows: 1
@@ -370,18 +371,10 @@ The base top's timing closes at sign-off on the layouts of commit 41ed0af (runs/
    * - slice utilization
      - 33.1% routed against 46%, after three attempts at a 46% slice that did not route
      - 08, 13, 21
-   * - flat timing
-     - func hold -9.9 ps at FF at 8 row-adder registers on both revisions; the views read these ends at 8 ps or more; setup (+14.4 ps base, +13.2 ps narrowed) and shift pass
-     - 21
    * - slice equivalence to the RTL
      - the rtl check proves the final netlist with ``scan_en`` at 0 only
      - 16
-   * - narrowed top setup at SS
-     - -2.8 ps at ``scan_in[2]`` into the ingress partition (1 endpoint)
-     - 21
    * - narrowed die area
      - 202,673 um2 against at most 198,000 um2
      - 19
-   * - whole build
-     - the whole sign-off runs of 41ed0af's layouts were made on the working build, one level at a time; ``make signoff`` from a clean checkout last ran at b791c4c (runs/20)
-     - 20, 21
+

@@ -377,5 +377,35 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - allowed, none left
      - 0 router
      - 3,734.3, 18.7% of the free core
+   * - 22 clean build, base levels
+     - e20b983
+     - slice, ingress, xbar
+     - ``make signoff`` from a clean clone: PASS (26 passed), PASS (25), OPEN (27 passed; open: goals, die area listed)
+     - as run 21: slice sign-off +24.8, ingress +13.8, top +3.3
+     - 0
+     - as run 21: sign-off +6.6, +6.1, +9.1 ps FF
+     - as run 21
+     - 0 router, 0 DRC markers
+     - as run 21
+   * - 22 narrowed ingress, 80 ps scan minimum
+     - e20b983
+     - ingress_narrow
+     - GDS, views, ``make signoff`` PASS (27 passed)
+     - +0.3 / +686.5 (sign-off +3.7 / +695.2)
+     - 0
+     - +8.0 ps FF (sign-off +6.2)
+     - not run
+     - 0 router
+     - 3,196.7, 51.5%; 2,725 hold cells
+   * - 22 narrowed top
+     - e20b983
+     - xbar_narrow
+     - GDS, ``make signoff`` OPEN (28 passed; open: goals, die area listed)
+     - +23.8 / +665.3 (sign-off +12.4 / +642.5)
+     - 0
+     - +8.0 ps FF (sign-off +9.1)
+     - allowed, none left
+     - 0 router
+     - 3,743.7, 18.8% of the free core; 1,629 hold cells
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.

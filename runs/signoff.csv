@@ -20,19 +20,19 @@ ingress_narrow,bench_cycles,2912
 ingress_narrow,bench_port_gbps,64
 ingress_narrow,bench_window_end_ns,2912
 ingress_narrow,bench_window_start_ns,512
-ingress_narrow,cell_area_um2,3180.22
+ingress_narrow,cell_area_um2,3179.34
 ingress_narrow,core_area_um2,6204.78
 ingress_narrow,die_area_um2,6373.21
 ingress_narrow,excepted_endpoints,92
 ingress_narrow,exceptions,12
-ingress_narrow,hold_slack_ns,0.006721
+ingress_narrow,hold_slack_ns,0.006159
 ingress_narrow,max_delays_ns,1
 ingress_narrow,period_ns,1
-ingress_narrow,power_mw,13.8395
-ingress_narrow,setup_slack_ns,0.01386
+ingress_narrow,power_mw,13.8414
+ingress_narrow,setup_slack_ns,0.003731
 ingress_narrow,synth_cells,12445
 ingress_narrow,timed_endpoints,27350
-ingress_narrow,wire_length_um,182258
+ingress_narrow,wire_length_um,182485
 slice,bench_cycles,2912
 slice,bench_port_gbps,64
 slice,bench_window_end_ns,2912
@@ -71,7 +71,7 @@ xbar_narrow,bench_cycles,2912
 xbar_narrow,bench_port_gbps,64
 xbar_narrow,bench_window_end_ns,2912
 xbar_narrow,bench_window_start_ns,512
-xbar_narrow,cell_area_um2,3680.4
+xbar_narrow,cell_area_um2,3689.83
 xbar_narrow,core_area_um2,202035
 xbar_narrow,die_area_um2,202673
 xbar_narrow,excepted_endpoints,40
@@ -80,9 +80,9 @@ xbar_narrow,hold_slack_ns,0.009124
 xbar_narrow,max_delays_ns,1
 xbar_narrow,narrowed_die_area_um2,202673
 xbar_narrow,period_ns,1
-xbar_narrow,power_mw,659.966
-xbar_narrow,setup_slack_ns,-0.002832
+xbar_narrow,power_mw,659.994
+xbar_narrow,setup_slack_ns,0.012412
 xbar_narrow,synth_cells,3417
 xbar_narrow,timed_endpoints,21914
 xbar_narrow,width_cut_pct,6.01121
-xbar_narrow,wire_length_um,1.27837e+06
+xbar_narrow,wire_length_um,1.27845e+06
