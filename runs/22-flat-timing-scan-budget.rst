@@ -123,4 +123,4 @@ The own checks followed in the same run. Reset from an unknown state passes (18 
      - +414.3 / +26.4 ps
      - +705.1 / +8.0 ps
 
-The base figures equal those read on 41ed0af's layouts above; the base's worst flat setup end at SS is ``scan_in[0]`` into the ingress partition (+14.5 ps), a path through the partition's hold pad. The narrowed revision reads +25.9 ps at SS, against +13.2 ps on 41ed0af's layouts. runs/signoff.csv is the file that these runs' ``--record`` wrote in the clean clone, copied as it is. CI (``.ci/run``, the README's test command) passed on a clean clone of e20b983 beside the run's last own checks: 9 passed, 0 failed, 17.1 minutes at ``CI_JOBS=8``.
+The base figures equal those read on 41ed0af's layouts above; the base's worst flat setup end at SS is ``scan_in[0]`` into the ingress partition (+14.5 ps), a path through the partition's hold pad. The narrowed revision reads +25.9 ps at SS, against +13.2 ps on 41ed0af's layouts. ``make -j2 views`` then built the hand-off views of all five levels in the same clone in 12 minutes. It took the base top's GDS as out of date and wrote it again from the same DEF, with the same sha256. The narrowed ingress partition's func SDC among them gives ``scan_in[0]`` to ``[2]`` their 80 ps minimum. runs/signoff.csv is the file that these runs' ``--record`` wrote in the clean clone, copied as it is. CI (``.ci/run``, the README's test command) passed on a clean clone of e20b983 beside the run's last own checks: 9 passed, 0 failed, 17.1 minutes at ``CI_JOBS=8``.
