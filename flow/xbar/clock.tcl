@@ -1,5 +1,62 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# Places of the registers on register leaf nets, by clock pin, with the leaf's clock port.
+proc register_sink_places {} {
+  set places {}
+  foreach leaf [register_leaf_nets] {
+    lassign $leaf net x y port
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match SDF* [[$inst getMaster] getName]]} {
+        dict set places [$inst getName] [list {*}[$inst getLocation] $port]
+      }
+    }
+  }
+  return $places
+}
+
+# Reconnects the clock pin of each register that has moved more than a limit (um) from its place
+# in sink_places to the register leaf net of the same clock whose driver stands nearest, where
+# that is another net. Returns the names of the registers moved to another leaf.
+proc rehang_moved_sinks {places limit} {
+  set block [ord::get_db_block]
+  set limit_dbu [expr {$limit * [$block getDbUnitsPerMicron]}]
+  set leaves [register_leaf_nets]
+  set rehung {}
+  dict for {name place} $places {
+    lassign $place x0 y0 port
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "register $name of the tree is gone"
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $limit_dbu} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y leaf_port
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_port eq $port && $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best ne [$clock_pin getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      lappend rehung $name
+    }
+  }
+  return $rehung
+}
+
+# Farthest that a register may move after the tree is built and keep its leaf, in um: legalization
+# and repair moved no other register of the top more than 15 um.
+set sink_move_limit 40
+
 read_kit_corners {slow fast}
 read_partitions {slow fast}
 read_db $build_dir/scan.odb
@@ -18,6 +75,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[clock_tree_limits $clock_sink_slew $clock_skew]
 puts "macro clock buffers: [hang_on_register_tree $macro_clock_pins $macro_clock_advance $macro_clock_buffer]"
 detailed_placement
+set sink_places [register_sink_places]
 
 # Port budgets now count from the mean arrival of the tree.
 set ::clock_tree_built 1
@@ -57,6 +115,14 @@ if {$hold_repair_before_route} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 set hold_buffers [count_cells hold*]
+
+# MOVED REGISTERS
+# Setup repair moves cells along late paths, registers too, but leaves them on the leaf that the
+# tree gave them. One spine register went 155 um from its leaf that way, and its clock pin read a
+# slew of 90 ps here and 102 ps at sign-off (limit 60). A register moved further than
+# $sink_move_limit um since the tree was built hangs on the nearest register leaf of its clock.
+set rehung [rehang_moved_sinks $sink_places $sink_move_limit]
+puts "registers hung on a nearer leaf: [llength $rehung] $rehung"
 
 # PORT BUFFERS
 # Inputs without a buffer of their own (a hold buffer, where hold is repaired before routing) get
