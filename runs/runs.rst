@@ -427,5 +427,25 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - 3 gcell edges over
      - 0 router
      - not recorded
+   * - 24 base top, moved register on a near leaf
+     - 0d1072d
+     - xbar
+     - GDS, sign-off FAIL (26 passed; failed: clocks on its stale pending row, electrical one pin at 324.1 ps; open: goals)
+     - sign-off +9.9 / +442.4 (ECO check +13.22)
+     - 0
+     - sign-off +6.2 ps FF
+     - not recorded
+     - 0 router
+     - 3,839.9 (sign-off)
+   * - 24 narrowed top
+     - 0d1072d
+     - xbar_narrow
+     - GDS, sign-off: FAIL (26 passed; power, ir and levels could not run: the narrowed ingress partition was not signed off in this working build; open: goals)
+     - sign-off +13.0 (ECO check +13.22)
+     - 0
+     - sign-off +6.4 ps FF
+     - not recorded
+     - 0 router
+     - 3,857.2 (sign-off)
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.
