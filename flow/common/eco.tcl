@@ -5,10 +5,12 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] $
 # Sign-off times with OpenSTA, which gave a scan-enable net of the slice 336 ps of slew where the
 # router's own timer gave 185 ps on the same parasitics (runs/16). So an OpenROAD session reads
 # the routed layout as sign-off does and lists the load pins over the slew limit less a margin,
-# and this session buffers them off their nets. Wires that the router left in
-# violation are taken out and routed again.
+# and this session buffers them off their nets. Each round buffers what the check before it
+# found; the check that follows the last round only counts the pins still over the aim, as the
+# stage figure eco_slew_pins_left. Three rounds left one buffer input of the top at 324.1 ps
+# unchecked (runs/24). Wires that the router left in violation are taken out and routed again.
 set eco_slew_margin 10
-set eco_rounds 3
+set eco_rounds 5
 if {![info exists eco_buffer]} {
   set eco_buffer BUFx4f_ASAP7_75t_L
 }
@@ -39,7 +41,8 @@ proc instance_location {name} {
 
 remove_fillers
 set index 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set pins_left 0
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   write_def $build_dir/slew_check.def
   exec env BUILD_DIR=$build_dir SDC_FILE=$sdc_file LEVEL=$level SLEW_MARGIN=$eco_slew_margin \
     SLEW_CHECK_DEF=$build_dir/slew_check.def \
@@ -54,6 +57,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   close $in
   if {[dict size $far_loads] == 0} {
+    break
+  }
+  if {$round > $eco_rounds} {
+    dict for {net pins} $far_loads {
+      incr pins_left [llength $pins]
+      puts "eco slew: after $eco_rounds rounds still over the aim: $pins"
+    }
     break
   }
   begin_edits
@@ -141,6 +151,7 @@ check_routes $build_dir/route.drc.rpt
 write_stage_reports $build_dir/route
 append_figure $build_dir/route hold_buffers [count_cells hold*]
 append_figure $build_dir/route eco_slew_buffers $index
+append_figure $build_dir/route eco_slew_pins_left $pins_left
 append_figure $build_dir/route router_violations [count_violations $build_dir/route.drc.rpt]
 
 write_db $build_dir/route.odb
