@@ -447,5 +447,35 @@ One line for each run that reached a stage. Setup figures are at the slow corner
      - not recorded
      - 0 router
      - 3,857.2 (sign-off)
+   * - 25 clean build, slew ECO rounds
+     - 13e6cf8
+     - slice, ingress, ingress_narrow
+     - ``make signoff`` from a clean clone: PASS (26 passed), PASS (25), PASS (27); GDS as runs 22 and 23
+     - sign-off +24.8, +13.8, +3.7
+     - 0
+     - sign-off +6.6, +6.1, +6.2 ps FF
+     - as run 22
+     - 0 router, 0 DRC markers
+     - as run 22
+   * - 25 base top, five slew ECO rounds
+     - 13e6cf8
+     - xbar
+     - GDS, ``make signoff`` OPEN (27 passed; open: goals, die area listed)
+     - sign-off +14.9 / +442.8 (ECO check +12.68)
+     - 0
+     - sign-off +6.2 ps FF
+     - not recorded
+     - 0 router, 0 DRC markers
+     - 3,799.9 (sign-off); 23,778 cells of its own; 1,065 hold cells (flow), 794 of them from the hold ECO
+   * - 25 narrowed top
+     - 13e6cf8
+     - xbar_narrow
+     - GDS, ``make signoff`` OPEN (28 passed; open: goals, die area listed)
+     - sign-off +14.9 / +593.0 (ECO check +12.39)
+     - 0
+     - sign-off +6.3 ps FF
+     - not recorded
+     - 0 router, 0 DRC markers
+     - 3,823.8 (sign-off); 24,059 cells of its own; 1,333 hold cells (flow), 59 of them from the hold ECO
 
 Overflow is the global router's count over M2 to M6 with a 25% capacity reserve, from a probe run after placement, unless the row says otherwise.

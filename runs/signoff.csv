@@ -54,34 +54,35 @@ xbar,bench_cycles,2912
 xbar,bench_port_gbps,64
 xbar,bench_window_end_ns,2912
 xbar,bench_window_start_ns,512
-xbar,cell_area_um2,3839.86
+xbar,cell_area_um2,3799.94
 xbar,core_area_um2,202035
 xbar,die_area_um2,215635
 xbar,excepted_endpoints,40
 xbar,exceptions,4
-xbar,hold_slack_ns,0.006234
+xbar,hold_slack_ns,0.006248
 xbar,max_delays_ns,1
 xbar,period_ns,1
-xbar,power_mw,660.511
-xbar,setup_slack_ns,0.009873
+xbar,power_mw,660.321
+xbar,setup_slack_ns,0.014873
 xbar,synth_cells,3433
 xbar,timed_endpoints,21914
-xbar,wire_length_um,1.27235e+06
+xbar,wire_length_um,1.2717e+06
 xbar_narrow,bench_cycles,2912
 xbar_narrow,bench_port_gbps,64
 xbar_narrow,bench_window_end_ns,2912
 xbar_narrow,bench_window_start_ns,512
-xbar_narrow,cell_area_um2,3857.17
+xbar_narrow,cell_area_um2,3823.79
 xbar_narrow,core_area_um2,202035
 xbar_narrow,die_area_um2,202673
 xbar_narrow,excepted_endpoints,40
 xbar_narrow,exceptions,4
-xbar_narrow,hold_slack_ns,0.006389
+xbar_narrow,hold_slack_ns,0.006295
 xbar_narrow,max_delays_ns,1
 xbar_narrow,narrowed_die_area_um2,202673
 xbar_narrow,period_ns,1
-xbar_narrow,setup_slack_ns,0.012999
+xbar_narrow,power_mw,660.867
+xbar_narrow,setup_slack_ns,0.014915
 xbar_narrow,synth_cells,3433
 xbar_narrow,timed_endpoints,21914
 xbar_narrow,width_cut_pct,6.01121
-xbar_narrow,wire_length_um,1.27051e+06
+xbar_narrow,wire_length_um,1.26985e+06
