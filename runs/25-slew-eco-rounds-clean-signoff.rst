@@ -1,5 +1,5 @@
 25 Slew ECO rounds and a clean sign-off on the gated RTL
-=======================================================
+========================================================
 
 This run takes the slew miss that run 24 listed at the base top (``eco_slew_989665/A``, 324.1 ps at SS against 320 ps) and runs ``make signoff`` from a clean checkout for the first time since the RTL change of run 23. All figures below come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 13e6cf8 with an empty ``build/``, started at 18:17.
 
