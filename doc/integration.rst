@@ -67,18 +67,18 @@ The plane takes 3% of each rail (21 mV at 0.70 V) from the chip's static IR-drop
      - run
    * - top
      - 2.5%
-     - 1.68% on VDD (11.7 mV) and 1.53% on VSS, with the plane at 659.4 mW, an estimate
-     - 21
+     - 1.76% on VDD (12.3 mV) and 1.75% on VSS, with the plane at 660.3 mW, an estimate
+     - 25
    * - slice
      - 0.5%
      - 0.48% on VSS (3.38 mV) and 0.41% on VDD, an estimate
-     - 21
+     - 25
    * - ingress
      - 0.5%
      - 0.35% on VSS (2.48 mV) and 0.34% on VDD
-     - 21
+     - 25
 
-The worst drops of the top and of a slice add to at most 2.16% on a rail. At 659.4 mW and 0.70 V the plane draws about 0.94 A. Both figures are estimates.
+The worst drops of the top and of a slice add to at most 2.24% on a rail. At 660.3 mW and 0.70 V the plane draws about 0.94 A. Both figures are estimates.
 
 Clocks and port timing
 ----------------------
@@ -114,30 +114,30 @@ The port budgets count from the mean clock arrival at the top's registers. The c
      - partitions' registers against the top's mean (ps)
    * - ``core_clk``
      - SS
-     - 532.9
-     - 33.2
-     - 263.8 to 283.1
-     - -11.0 to +5.6
+     - 536.5
+     - 28.2
+     - 272.7 to 286.3
+     - -8.5 to +9.0
    * - ``core_clk``
      - FF
-     - 325.0
-     - 27.4
-     - 147.6 to 181.7
-     - -16.7 to +10.6
+     - 320.7
+     - 30.2
+     - 149.7 to 181.9
+     - -10.4 to +18.5
    * - ``ring_clk``
      - SS
-     - 373.5
-     - 16.4
-     - 268.1 to 305.9
-     - -5.6 to +8.1
+     - 394.6
+     - 19.9
+     - 291.8 to 325.6
+     - -7.4 to +7.9
    * - ``ring_clk``
      - FF
-     - 226.7
-     - 21.0
-     - 159.3 to 190.6
-     - -17.1 to +13.1
+     - 229.7
+     - 18.2
+     - 168.2 to 190.5
+     - -11.7 to +16.4
 
-These are the flow's figures for the routed top of commit 41ed0af, whose figures the clean build of e20b983 gives again (runs/21, runs/22; build/xbar/route_detailed.figures, the last stage report that gives the tree), measured from the clock port with the constraints' driving cell on it. The flow writes them for the slow and fast corners only. They are the router's timing: sign-off's timer reads the long wires of the partition feeds slower, and put the ingress partition's clock pin 25 ps later at FF on the layout of run 17. Each routing of an ECO also moves the wires beside the feeds and their coupling, which moved the ingress partition's clock pin by up to 19 ps at FF in runs/21. The top's Liberty views, built by ``make views``, take their arcs from the clock pins and so carry this latency at each corner, and the chip's timer needs no separate figure.
+These are the flow's figures for the routed top of the clean build of commit 13e6cf8 (runs/25; build/xbar/route_detailed.figures, the last stage report that gives the tree), measured from the clock port with the constraints' driving cell on it. The flow writes them for the slow and fast corners only. They are the router's timing: sign-off's timer reads the long wires of the partition feeds slower, and put the ingress partition's clock pin 25 ps later at FF on the layout of run 17. Each routing of an ECO also moves the wires beside the feeds and their coupling, which moved the ingress partition's clock pin by up to 19 ps at FF in runs/21. The top's Liberty views, built by ``make views``, take their arcs from the clock pins and so carry this latency at each corner, and the chip's timer needs no separate figure.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ After base sign-off the east 6% of the width goes to the packet-buffer controlle
 
 - The die is 301.704 x 671.76 um (202,673 um2). The cut of 19.296 um is the smallest whole number of 0.144 um steps, the common pitch of M3, M4 and M5, that reaches 6%.
 - The north, south and west pins stay in place, unchanged in shape and layer. The 17 east pins keep their order and their offsets from the south edge and move west by 19.296 um.
-- The slices are the base's files in the base's places. The ingress partition is rehardened at 295.056 x 21.6 um (51.53% routed) and signed off.
+- The slices are the base's files in the base's places. The ingress partition is rehardened at 295.056 x 21.6 um (51.52% routed, runs/25) and signed off.
 - The base plane's last M9 pair stands in the strip, and its VSS strap (x = 301.484 to 303.084 um) crossed the new edge and is removed, so the narrowed plane has 25 supply pins on M9. Its abstract leaves 1,394 of its 1,572 chip M7 tracks open (``make views``).
 - The ring-out column's leaf clock nets run up M7 in the strip in the base. The narrowed top routes them inside the new edge, with a clock repeater midway on each of the ten whose registers stand more than 60 um from their leaf buffer (runs/20), so the last ring repeater's registers are clocked through one more buffer than in the base.
 - The narrowed ingress partition's ``scan_in[0]`` to ``scan_in[2]`` carry a hold minimum of 80 ps (its own constraints, eco/ingress_narrow.sdc), which the top's west-margin wires give (106 to 136 ps at FF), so the partition pads them no more and the top keeps the setup that the pad took (runs/22). The chip sees no change at the top's ports.
@@ -347,8 +347,8 @@ Estimates
 
 The kit's memory macros (``fakeram7_64x256`` for the banks, ``fakeregfile_64x64`` for the timestamp macros) have a typical timing view only and ship no layout. All corners read the typical view with a 10% derate, and their power is what their Liberty and the limits files state (3.5 mW a bank, 1.5 mW a timestamp macro). These figures rest on them and are estimates:
 
-- the power of a slice (151.5 mW, runs/21; 129.7 mW of it in the macros in runs/16) and of the plane (659.4 mW, runs/21), and the supply current derived from it
-- the static drop of the slices (0.48%) and of the top (1.68%), runs/21
+- the power of a slice (151.5 mW, runs/25; 129.7 mW of it in the macros) and of the plane (660.3 mW, runs/25), and the supply current derived from it
+- the static drop of the slices (0.48%) and of the top (1.76%), runs/25
 - the timing of paths inside a slice that touch a bank or a timestamp macro
 - DRC and LVS, which take the macros as black boxes by their LEF pins
 
@@ -357,7 +357,7 @@ The merged GDS leaves the macros' cells empty, so it is not complete without the
 Open misses
 -----------
 
-Both tops' timing closes at sign-off, and flat timing across the hierarchy passes, in ``make signoff`` on a clean checkout of commit e20b983 (runs/22). What stays open: the die areas and the slice's utilization stand in the project's pending list, and the slice's equivalence is a limit of the check, recorded in runs/16.
+Both tops' timing closes at sign-off, and flat timing across the hierarchy passes, in ``make signoff`` on a clean checkout of commit 13e6cf8 (runs/25). What stays open: the die areas, the slice's utilization and the chip's M7 tracks under the top's straps stand in the project's pending list, and the slice's equivalence is a limit of the check, recorded in runs/16.
 
 .. list-table::
    :header-rows: 1
@@ -377,4 +377,7 @@ Both tops' timing closes at sign-off, and flat timing across the hierarchy passe
    * - narrowed die area
      - 202,673 um2 against at most 198,000 um2
      - 19
+   * - chip M7 tracks
+     - 184 of the chip's 1,672 M7 tracks (178 of 1,572 narrowed) lie within spacing of the top's 0.544 um M7 straps, against every third track left to the chip
+     - 23
 
