@@ -66,6 +66,11 @@ The slice's target failure makes the own-check step, and so ``make signoff``, en
 
 CI (``.ci/run``, the README's test command) ran on another clean clone of 13e6cf8 beside the slice's and the ingress partition's sign-offs: 10 passed, 0 failed, 26.8 minutes at ``CI_JOBS=6``.
 
+Abstracts
+---------
+
+After the run, on 22 December, the tops' abstracts were written in the same clone from these layouts (``make build/xbar/views/xbar.lef`` and ``make build/narrow/xbar/views/xbar.lef`` at commit 13e6cf8, the first step of ``make views``; no other view was written). Their logs read ``M7: 1488 of 1672 chip tracks open over the whole die, 1856 obstructions`` and ``M7: 1394 of 1572 chip tracks open over the whole die, 1750 obstructions``: the straps cover 184 of the base's chip tracks, as the floorplan check counts, and 178 of the narrowed revision's, on which the floorplan check does not run.
+
 Left open
 ---------
 
