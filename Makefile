@@ -345,7 +345,7 @@ SIGNOFF_FLAGS :=
 signoff: gds-slice gds-ingress views-slice views-ingress gds-xbar gds-ingress_narrow views-ingress_narrow gds-xbar_narrow
 	status=0; \
 	for level in $(LEVELS) $(NARROW_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) -k --no-print-directory check-reset-x check-staggered-release check-staggered-release-bad check-scan check-targets check-floorplan-bad-xbar check-flat check-narrow || status=1; \
+	$(MAKE) -k --no-print-directory check-reset-x check-staggered-release check-staggered-release-bad check-late-ring-release check-late-ring-release-bad check-scan check-targets check-floorplan-bad-xbar check-flat check-narrow || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -408,7 +408,7 @@ ci:
 # Each bad case must make its check fail with the check's own failure line, so a case that no
 # longer applies, or a run that breaks for another reason, fails the -bad target.
 include tools/checks.mk
-.PHONY: check-reset-x check-reset-x-bad check-staggered-release check-staggered-release-bad check-scan check-scan-bad
+.PHONY: check-reset-x check-reset-x-bad check-staggered-release check-staggered-release-bad check-late-ring-release check-late-ring-release-bad check-scan check-scan-bad
 CHECK_DIR := $(BUILD)/checks
 RTL_MODELS = $(sort $(wildcard $(RTL_DIR)/models/*.sv))
 
@@ -482,6 +482,35 @@ check-staggered-release-bad: $(CELL_MODELS)
 	grep "overran its downstream of 0 slots" $(STAGGERED_BAD_DIR)/run.log
 	grep "left for output 0 within" $(STAGGERED_BAD_DIR)/run.log
 	grep "BENCH FAIL" $(STAGGERED_BAD_DIR)/run.log
+
+# LATE RING RELEASE
+# Slice 1 leaves a ring reset one ring edge after the other partitions, over a core reset whose
+# reload waits for the ring release, so its reload ends one ring cycle later and ing_ready must
+# rise at least that much later than after a plain release. The second top of the staggered
+# release holds the slice's ring synchronizer clear.
+LATE_RING_DIR := $(CHECK_DIR)/late-ring-release
+check-late-ring-release: $(CELL_MODELS)
+	mkdir -p $(LATE_RING_DIR)
+	$(call check_sim,$(STAGGERED_TOPS),$(CLOCK_GATE_MODEL),$(RTL_xbar) $(RTL_MODELS) $(STAGGERED_BENCH),,+test=late_ring_release) \
+	  > $(LATE_RING_DIR)/run.log 2>&1 || { tail -30 $(LATE_RING_DIR)/run.log; exit 1; }
+	grep "after a plain ring release" $(LATE_RING_DIR)/run.log
+	grep -x "BENCH PASS" $(LATE_RING_DIR)/run.log
+
+# The case lets the ingress partition raise ing_ready on its own load alone, an OR for the AND
+# with the slices' ready flags, in a copy of the RTL.
+LATE_RING_CASE := tests/cases/ingress_ready_or.sed
+LATE_RING_BAD_DIR := $(CHECK_DIR)/late-ring-release-bad
+check-late-ring-release-bad: $(CELL_MODELS)
+	rm -rf $(LATE_RING_BAD_DIR)
+	mkdir -p $(LATE_RING_BAD_DIR)
+	cp -r $(RTL_DIR) $(LATE_RING_BAD_DIR)/rtl
+	sed -i -f $(LATE_RING_CASE) $(LATE_RING_BAD_DIR)/rtl/ingress/ingress_credit.sv
+	! cmp -s $(RTL_DIR)/ingress/ingress_credit.sv $(LATE_RING_BAD_DIR)/rtl/ingress/ingress_credit.sv
+	! $(call check_sim,$(STAGGERED_TOPS),$(CLOCK_GATE_MODEL), \
+	  $(patsubst $(RTL_DIR)/%,$(LATE_RING_BAD_DIR)/rtl/%,$(RTL_xbar) $(RTL_MODELS)) $(STAGGERED_BENCH),,+test=late_ring_release) \
+	  > $(LATE_RING_BAD_DIR)/run.log 2>&1
+	grep "did not wait the .* core cycles of slice 1's later reload" $(LATE_RING_BAD_DIR)/run.log
+	grep "BENCH FAIL" $(LATE_RING_BAD_DIR)/run.log
 
 # SCAN SHIFT
 # Each level's netlist shifts a pattern through every chain of its chain list. The top runs

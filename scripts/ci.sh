@@ -51,7 +51,7 @@ step equivalence make ci-equiv
 step early make -j "$layout_jobs" ci-early EARLY_JOBS="$early_jobs"
 step floorplan make check-floorplan-ingress
 step floorplan-faults make check-floorplan-bad
-step staggered-release make check-staggered-release check-staggered-release-bad
+step staggered-release make check-staggered-release check-staggered-release-bad check-late-ring-release check-late-ring-release-bad
 wait
 
 # SUMMARY

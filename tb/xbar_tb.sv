@@ -90,6 +90,7 @@ module xbar_tb;
   int     core_resets;
   bit     ready_late_reported;
   bit     hold_slice1_release;                  // asks for slice 1 to leave the next core reset one cycle late
+  bit     hold_slice1_ring_release;             // asks for slice 1 to leave the next ring reset one ring edge late
 
   // INGRESS PIPELINES
   int                   credits[PORTS][PORTS];
@@ -209,9 +210,11 @@ module xbar_tb;
   // RING READY
   // An edge samples the ring_in_ready of the cycle before it. ring_in_ready must fall with ring_rst_n,
   // before any edge, and rise at the second edge after the release, so the third edge samples it high.
+  // With slice 1's synchronizer held one edge late it rises at the third edge, and the fourth samples it.
   property ring_ready_follows_reset;
     @(posedge ring_clk) disable iff (!ring_ready_judged)
-      ring_in_ready === (ring_rst_n && $past(ring_rst_n) && $past(ring_rst_n, 2));
+      ring_in_ready === (ring_rst_n && $past(ring_rst_n) && $past(ring_rst_n, 2)
+                         && (!hold_slice1_ring_release || $past(ring_rst_n, 3)));
   endproperty
 
   ring_ready_timing: assert property (ring_ready_follows_reset)
@@ -1929,6 +1932,59 @@ module xbar_tb;
     drain_all(1000);
   endtask
 
+  // LATE RING RELEASE
+  // The partitions synchronize ring_rst_n on their own, so slice 1 may leave a ring reset one ring edge
+  // after the others, and its ring side then asks for its reload one ring cycle later. ing_ready must
+  // wait for every partition's reload, so after a core reset whose reload waits for the ring release,
+  // it must rise at least one ring cycle later than after a plain ring release. The bench asks for the
+  // late edge with hold_slice1_ring_release, and the module of tests/staggered_release_hold.sv, compiled
+  // as a second top, holds the synchronizer clear; ring_ready_timing then checks that ring_in_ready rose
+  // one edge late, which shows that the hold acted.
+  task automatic reset_over_ring_release(bit late, output longint delay);
+    longint ring_release_cycle;
+    @(ring_tick);
+    hold_slice1_ring_release = late;
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        repeat (2) @(core_tick);
+        ring_reset(RING_RESET_MIN + 2, 0);
+      end
+    join
+    ring_release_cycle = cycle;
+    if (core_reset_active || ing_ready_up) begin
+      bench_log::error("the core reset did not end before the ring reset, or ing_ready rose before the ring release");
+    end
+    while (!ing_ready_up && cycle - ring_release_cycle <= CORE_READY_LIMIT) @(core_tick);
+    delay = ing_ready_rise_cycle - ring_release_cycle;
+    wait_ready();
+    repeat (4) @(ring_tick);
+    hold_slice1_ring_release = 0;
+  endtask
+
+  task automatic test_late_ring_release();
+    longint plain_delay;
+    longint late_delay;
+    traffic(300);
+    downstream(6, 800);
+    ready_burst = 1;
+    bring_up();
+    run(300);
+
+    reset_over_ring_release(0, plain_delay);
+    run(300);
+    reset_over_ring_release(1, late_delay);
+    bench_log::note($sformatf("ing_ready rose %0d cycles after a plain ring release and %0d after one with slice 1 one ring edge late",
+                              plain_delay, late_delay));
+    if (late_delay < plain_delay + settings.ring_length) begin
+      bench_log::error($sformatf({"ing_ready rose %0d cycles after the ring release with slice 1's ring synchronizer one edge late, ",
+                                  "%0d after a plain release: it did not wait the %0d core cycles of slice 1's later reload"},
+                                 late_delay, plain_delay, settings.ring_length));
+    end
+    run(300);
+    drain_all(2000);
+  endtask
+
   // START
   initial begin
     period_ns = 1.0;
@@ -2037,6 +2093,7 @@ module xbar_tb;
       "stale_ties": cycle_limit = 32000;
       "random":     cycle_limit = 26000;
       "staggered_release": cycle_limit = 3000;
+      "late_ring_release": cycle_limit = 4000;
       default:      cycle_limit = 20000;
     endcase
     // r5 lasts more than one checkpoint epoch: start it so that two checkpoint cycles fall in its saturated traffic
@@ -2072,6 +2129,7 @@ module xbar_tb;
       "ring":       test_ring();
       "ring_ready": test_ring_ready();
       "staggered_release": test_staggered_release();
+      "late_ring_release": test_late_ring_release();
       default:      bench_log::error($sformatf("unknown test %s", test_name));
     endcase
     ring_idle();

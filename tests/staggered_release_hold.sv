@@ -15,4 +15,17 @@ module staggered_release_hold;
     end
   end
 
+  // The same for slice 1's ring reset synchronizer, held clear through the first rising edge of
+  // ring_clk after ring_rst_n rises and let go at the falling edge after it.
+  initial begin
+    forever begin
+      wait (xbar_tb.hold_slice1_ring_release && xbar_tb.ring_rst_n === 1'b0);
+      force xbar_tb.dut.u_slice1.u_ring_reset.stage = 2'b00;
+      wait (xbar_tb.ring_rst_n === 1'b1);
+      @(posedge xbar_tb.ring_clk);
+      @(negedge xbar_tb.ring_clk);
+      release xbar_tb.dut.u_slice1.u_ring_reset.stage;
+    end
+  end
+
 endmodule

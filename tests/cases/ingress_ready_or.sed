@@ -1,0 +1,1 @@
+s/ing_ready <= loaded \&\& (\&slice_ready);/ing_ready <= loaded || (\&slice_ready);/
