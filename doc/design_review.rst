@@ -41,8 +41,8 @@ The plan was reviewed once before design work, from the requirements and the pla
      - medium
      - The ring programs ECN thresholds and core_rst_n alone pulses: core copies return to defaults while the ring reads back the programmed values. A toggle synchronizer reloads only after an odd number of writes.
      - Four-phase request and acknowledge handshake; the core requests a reload after its reset and ``ing_ready`` waits for it; after a ring reset alone the defaults are pushed and the core follows.
-     - Testbench run ``r5``: each reset alone after an even and an odd number of ring writes, with traffic; the credit-protocol model.
-     - bench run passes; the credit model passes
+     - Testbench run ``r5``: each reset alone after an even and an odd number of ring writes, with traffic; the credit-protocol model. Own check ``check-late-ring-release``: a core reset whose reload waits for a ring release that slice 1's ring synchronizer takes one edge late, after which ``ing_ready`` must rise one ring cycle later than after a plain release; ``check-late-ring-release-bad`` lets the ingress partition raise ``ing_ready`` on its own load in a copy of the RTL.
+     - bench run passes; the credit model passes; ``check-late-ring-release`` passes (``ing_ready`` 29 and 37 core cycles after the ring release) and its case fails (27 and 27)
    * - R6
      - high
      - Cores sized from synthesis area land at 55 to 75% against 46%, since routing adds 8 to 24% and the bank inputs need about five hold buffers each.
