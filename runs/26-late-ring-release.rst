@@ -1,5 +1,5 @@
 26 ing_ready and a late ring release
-===================================
+====================================
 
 A copy of the RTL whose ingress partition raises ``ing_ready`` on its own configuration load OR the slices' ready flags, rather than AND, passed every test in CI at commit 2b59146 (rtl/ingress/ingress_credit.sv, line 53). This record says why no earlier test showed it, and what test does now. No RTL changed.
 
